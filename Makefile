@@ -22,7 +22,7 @@ export REPORT_DIR := $(OUT)/reports
 export LIB_DIR := $(OUT)/lib
 
 .PHONY: all synth floorplan pdn swap global_place place scan cts global_route detail_route finish gds ci-place libs \
-        check-floorplan check-floorplan-bad clean FORCE
+        check-floorplan check-floorplan-bad power-sources signoff clean FORCE
 
 all: place
 
@@ -171,6 +171,10 @@ check-floorplan-bad: $(OUT)/5_global_place.odb $(OUT)/2_floorplan.odb
 	else \
 	  grep "^FAIL" $(OUT)/logs/check_floorplan_bad.log; \
 	fi
+
+# bump sites, as signoff/simtile.toml lists them under [power]
+power-sources: $(OUT)/3_pdn.odb
+	PDN_DB=$< $(OPENROAD) -no_init -exit scripts/power_sources.tcl
 
 clean:
 	rm -rf $(OUT)

@@ -23,6 +23,10 @@ proc read_constraints {{clock_tree_built 0}} {
   set ::clock_tree_built $clock_tree_built
   set ::scan_en_free 1
   read_sdc constraints/func.sdc
+
+  # scan_en changes only while the clock is stopped. Its setup paths go,
+  # and its hold paths stay for the repair of the shift paths.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # wire estimates: the kit's layers, M8 and M9 at the extraction rules' resistance

@@ -30,7 +30,21 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
   -repair_clock_nets -apply_ndr none
 detailed_placement
 
-# leaf drivers of the ungated tree
+# clock pin buffer
+# the input's driving cell would otherwise drive the whole trunk from the pin
+# to the roots, whose slew then reaches every register
+set clock_port [$block findBTerm clk]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -net clk -buffer_cell $pin_buffer -buffer_name clkbuf_pin -net_name clk_pin_buffered \
+  -location [list [expr {([$pin_box xMax] + 2 * $dbu) / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
+detailed_placement
+
+read_constraints 1
+estimate_parasitics -placement
+
+# nets of the ungated tree, with the latency at their driver
 proc ungated {net} {
   if {[$net getBTerms] ne {}} {
     return 1
@@ -45,69 +59,208 @@ proc ungated {net} {
   }
   return [ungated [[$inst findITerm A] getNet]]
 }
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      incr flops
-    }
-  }
-  if {$flops && [ungated $net]} {
-    lappend leaves [$driver getInst]
-  }
+proc pin_latency {name corner} {
+  set pin [get_pins $name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $times clk $corner] * 1e12}]
 }
-if {![llength $leaves]} {
-  error "no leaf of the register tree found"
+proc register_latencies {} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  foreach corner $::corners {
+    set sum 0.0
+    dict for {pin times} $latencies {
+      set sum [expr {$sum + [dict get $times $corner]}]
+    }
+    set ::mean_latency($corner) [expr {$sum * 1e12 / [dict size $latencies]}]
+  }
+  return $latencies
+}
+register_latencies
+
+set tree_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(clkbuf|delaybuf)} [[$driver getInst] getName]]} {
+    continue
+  }
+  if {[ungated $net]} {
+    set pin [[$driver getInst] getName]/Y
+    lappend tree_nets [list $net [pin_latency $pin SS] [pin_latency $pin FF]]
+  }
 }
 
-# the registers beside the SRAMs are gated, so the nearest free leaf can be
-# 50 um away. Each SRAM gets a buffer of its own at its clock pin instead,
-# driven from the net that feeds the nearest leaf driver, so it is clocked
-# one buffer down from there like the flops of that leaf.
-set db [ord::get_db]
-set report [open $reports/8_cts_srams.txt w]
+# the SRAMs hang on the tree where their clock comes ahead of the registers'
+# mean by the advance. Their 50 ps hold at every corner then needs no delay
+# chains on the address and data inputs. A far SRAM gets a second buffer at
+# its pin, since the stub's resistance would delay its clock as much at FF as
+# at SS.
+proc sram_buffer {name feed location} {
+  set buffer [odb::dbInst_create $::block [$::db findMaster $::sram_clock_buffer] $name]
+  set net [odb::dbNet_create $::block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+set feeds {}
 set index 0
 foreach inst $srams {
   set pin [[$inst findITerm $sram_clock_pin] getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set best {}
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq {} || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  foreach candidate $tree_nets {
+    lassign $candidate net slow fast
+    set distance {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      set span [expr {(abs($inst_x - $pin_x) + abs($inst_y - $pin_y)) / double($dbu)}]
+      if {$distance eq {} || $span < $distance} {
+        set distance $span
+        set x $inst_x
+        set y $inst_y
+      }
+    }
+    set stages [expr {$distance > $sram_stub_length ? 2 : 1}]
+    set cost [expr {abs($slow + $stages * [dict get $sram_buffer_delay SS] - $mean_latency(SS) + [dict get $sram_clock_advance SS])
+                    + abs($fast + $stages * [dict get $sram_buffer_delay FF] - $mean_latency(FF) + [dict get $sram_clock_advance FF])
+                    + $sram_wire_weight * $distance}]
+    if {$best eq {} || $cost < [lindex $best 1]} {
+      set best [list $net $cost $slow $distance $x $y]
     }
   }
-  set feed [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] "sram_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
+  lassign $best feed cost latency distance feed_x feed_y
+  if {$distance > $sram_stub_length} {
+    set feed [sram_buffer sram_clock_feed_$index $feed [list $feed_x $feed_y]]
+  }
+  set net [sram_buffer sram_clock_buffer_$index $feed [list $pin_x $pin_y]]
   [$inst findITerm $sram_clock_pin] connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts $report [format "%s %s from %s, %.1f um from its leaf driver" [$inst getName] [$buffer getName] \
-    [$feed getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  lappend feeds [list $inst $feed $latency $distance]
   incr index
 }
-close $report
 detailed_placement
-
-# constraints again, with the tree's latencies
-read_constraints 1
 estimate_parasitics -placement
+register_latencies
+set report [open $reports/8_cts_srams.txt w]
+puts $report [format "register mean latency SS %.1f ps, FF %.1f ps" $mean_latency(SS) $mean_latency(FF)]
+foreach entry $feeds {
+  lassign $entry inst feed latency distance
+  set offsets {}
+  foreach corner $corners {
+    lappend offsets [expr {[pin_latency [$inst getName]/$sram_clock_pin $corner] - $mean_latency($corner)}]
+  }
+  puts $report [format "%s from %s (%.1f ps, %.1f um away): %.1f ps at SS, %.1f ps at FF from the mean" \
+    [$inst getName] [$feed getName] $latency $distance {*}$offsets]
+}
+close $report
+
+# port registers
+set registers {}
+set inputs [get_ports {ld_valid ld_first ld_data[*] res_ready scan_in[*]}]
+foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  dict set registers [get_full_name [[$end pin] instance]] 1
+}
+set outputs [get_ports {ld_ready res_valid res_first res_data[*] scan_out[*]}]
+foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 100] {
+  foreach pin [[$end path] pins] {
+    if {[string match */CLK [get_full_name $pin]]} {
+      dict set registers [get_full_name [$pin instance]] 1
+      break
+    }
+  }
+}
+
+# port registers balanced on the mean. Those clocked early get a buffer of
+# their own on their leaf, those clocked late move to the nearest earlier
+# leaf of the ungated tree.
+set report [open $reports/8_cts_port_registers.txt w]
+puts $report "[dict size $registers] port registers"
+set port_buffers 0
+for {set round 1} {$round <= $port_rounds} {incr round} {
+  set latencies [register_latencies]
+  set early {}
+  set late {}
+  set worst 0.0
+  dict for {pin times} $latencies {
+    if {![dict exists $registers [get_full_name [$pin instance]]]} {
+      continue
+    }
+    set offsets {}
+    foreach corner $corners {
+      lappend offsets [expr {[dict get $times $corner] * 1e12 - $mean_latency($corner)}]
+    }
+    set low [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
+    set worst [tcl::mathfunc::max $worst [expr {abs($low)}] [expr {abs($high)}]]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$high < -$port_window} {
+      dict lappend early [[$iterm getNet] getName] $pin
+    } elseif {$low > $port_window} {
+      dict lappend late [[$iterm getNet] getName] [list $iterm $high]
+    }
+  }
+  puts $report [format "round %d: worst offset %.1f ps, %d leaves early, %d leaves late" \
+    $round $worst [dict size $early] [dict size $late]]
+  if {![dict size $early] && ![dict size $late]} {
+    break
+  }
+
+  dict for {name pins} $early {
+    incr port_buffers
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell $port_clock_buffer -load_pins $pins \
+      -buffer_name port_clock_buffer_$port_buffers -net_name port_clock_$port_buffers \
+      -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]]
+  }
+
+  dict for {name entries} $late {
+    set net [$block findNet $name]
+    if {![ungated $net]} {
+      continue
+    }
+    set offset [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    set input [$driver findITerm A]
+    set wanted [expr {[pin_latency [$driver getName]/A SS] - $offset}]
+    set best {}
+    foreach candidate $tree_nets {
+      lassign $candidate other latency
+      if {$other eq $net || $other eq [$input getNet]} {
+        continue
+      }
+      if {$latency < $wanted - 1.5 * $port_window || $latency > $wanted + $port_window} {
+        continue
+      }
+      lassign [[[$other getFirstOutput] getInst] getLocation] x y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      if {$distance <= $port_move_distance && ($best eq {} || $distance < [lindex $best 1])} {
+        set best [list $other $distance]
+      }
+    }
+    if {$best eq {}} {
+      puts $report [format "  %s: no tree net near %.1f ps within %.1f um" [$driver getName] $wanted $port_move_distance]
+    } else {
+      $input disconnect
+      $input connect [lindex $best 0]
+      puts $report [format "  %s moves to %s, %.1f um away" [$driver getName] [[lindex $best 0] getName] [lindex $best 1]]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+close $report
+puts [exec cat $reports/8_cts_port_registers.txt]
+
 report_stage 8_cts_built
 report_clock_skew -setup -digits 1 > $reports/8_cts_skew_built.txt
 report_clock_skew -hold -digits 1 >> $reports/8_cts_skew_built.txt
