@@ -24,9 +24,9 @@ report_stage 9_global_route_before_repair
 report_corners 9_global_route_before_repair
 
 # repair on the routed estimates, then route the nets that moved
-repair_design -max_utilization $max_utilization
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -max_utilization $max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_repair.rpt

@@ -13,3 +13,10 @@ set congestion_iterations 100
 # detailed routing starts only from a global route with setup this close
 set route_wns_limit -50
 set route_end_iteration 64
+
+# repair at global route, with margins for the detours of the detailed
+# route, which left 17 hold misses of up to 16 ps and 32 slew misses on the
+# scan enable tree in the first routed run
+set route_hold_margin 20
+set route_slew_margin 20
+set route_cap_margin 20
