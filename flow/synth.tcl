@@ -15,6 +15,13 @@ foreach file [concat $libraries $sram_libs] {
 read_slang --top $top -D SYNTHESIS --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# register arrays become flops named by word and bit before anything else
+# renames them, so that the proof against the RTL pairs every register
+proc
+memory_collect
+memory_map
+opt_clean
+
 # generic synthesis, flattened
 synth -top $top -flatten -noabc {*}$synth_options -run :fine
 synth -top $top -flatten -noabc -extra-map $adder_map {*}$synth_options -run fine:check

@@ -7,12 +7,12 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 
 # bump sites
-# each rail has a bump every 50 um both ways, and the VSS sites sit half a
-# pitch north of the VDD sites. A bump's pad covers 16 um of one M9 strap.
+# each rail has a bump every 50 um both ways, the two rails staggered by
+# half a pitch. A bump's pad covers 16 um of one M9 strap.
 set bump_pitch 50.0
 set pad_size 16.0
 set pad_points 5
-set first_row {VDD 25.0 VSS 50.0}
+set row_offset {VDD 25.0 VSS 0.0}
 
 foreach name {VDD VSS} {
   set straps {}
@@ -29,18 +29,42 @@ foreach name {VDD VSS} {
   }
   set straps [lsort -real -index 0 [lsort -unique $straps]]
 
+  # the straps under a column of bumps, the set whose middle is nearer the die's
+  set die [$block getDieArea]
+  set die_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+  set die_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+  set best {}
+  foreach first $straps {
+    if {[lindex $first 0] >= [lindex $straps 0 0] + $bump_pitch - 0.5} {
+      break
+    }
+    set column_straps {}
+    foreach strap $straps {
+      set phase [expr {fmod([lindex $strap 0] - [lindex $first 0] + 0.5, $bump_pitch)}]
+      if {$phase < 1.0} {
+        lappend column_straps $strap
+      }
+    }
+    set middle [expr {([lindex $column_straps 0 0] + [lindex $column_straps end 0]) / 2.0}]
+    if {$best eq {} || abs($middle - $die_x) < [lindex $best 0]} {
+      set best [list [expr {abs($middle - $die_x)}] $column_straps]
+    }
+  }
+
+  # rows centred on the die, VSS on the middle and VDD half a pitch off it
+  set rows {}
+  set start [expr {$die_y + [dict get $row_offset $name] - $bump_pitch * ceil($die_y / $bump_pitch)}]
+  for {set y $start} {$y < 2 * $die_y} {set y [expr {$y + $bump_pitch}]} {
+    lappend rows $y
+  }
+
   set points {}
   set columns 0
-  set last_x {}
-  foreach strap $straps {
+  foreach strap [lindex $best 1] {
     lassign $strap x low high
-    if {$last_x ne {} && $x - $last_x < $bump_pitch - 1.0} {
-      continue
-    }
-    set last_x $x
     incr columns
-    for {set y [dict get $first_row $name]} {$y + $pad_size / 2 <= $high} {set y [expr {$y + $bump_pitch}]} {
-      if {$y - $pad_size / 2 < $low} {
+    foreach y $rows {
+      if {$y - $pad_size / 2 < $low || $y + $pad_size / 2 > $high} {
         continue
       }
       for {set point 0} {$point < $pad_points} {incr point} {
