@@ -17,7 +17,7 @@ hierarchy -check -top $top
 
 # register arrays become flops named by word and bit before anything else
 # renames them, so that the proof against the RTL pairs every register
-proc
+yosys proc
 memory_collect
 memory_map
 opt_clean
