@@ -24,3 +24,4 @@ set port_window 12
 set port_rounds 4
 set port_clock_buffer BUFx4_ASAP7_75t_L
 set port_move_distance 60
+set port_early_target 25
