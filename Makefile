@@ -22,7 +22,9 @@ export REPORT_DIR := $(OUT)/reports
 export LIB_DIR := $(OUT)/lib
 
 .PHONY: all synth floorplan pdn swap global_place place scan cts global_route detail_route finish gds ci-place libs \
-        check-floorplan check-floorplan-bad power-sources signoff clean FORCE
+        check-floorplan check-floorplan-bad power-sources xcheck xcheck-bad scan-shift scan-shift-bad \
+        check-vt-share check-outline check-clock-tree bank-paths \
+        check-vt-share-bad check-outline-bad check-clock-tree-bad bank-paths-bad signoff clean FORCE
 
 all: place
 
@@ -119,7 +121,7 @@ $(OUT)/hash/11_final: $(OUT)/10_detail_route.odb flow/finish.tcl flow/settings/f
 $(OUT)/11_final.odb: $(OUT)/hash/11_final
 	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/finish.tcl 2>&1 | tee $(OUT)/logs/11_final.log
 
-$(OUT)/11_final.def $(OUT)/11_final.v: $(OUT)/11_final.odb
+$(OUT)/11_final.def $(OUT)/11_final.v $(OUT)/11_final.spef: $(OUT)/11_final.odb
 
 # the kit's KLayout technology, with the LEF paths counted from the DEF's folder
 KLAYOUT ?= klayout
@@ -171,6 +173,104 @@ check-floorplan-bad: $(OUT)/5_global_place.odb $(OUT)/2_floorplan.odb
 	else \
 	  grep "^FAIL" $(OUT)/logs/check_floorplan_bad.log; \
 	fi
+
+# four-state simulation from reset in Icarus, and its failure on a netlist with a cut register input
+XCHECK_NETLIST ?= $(OUT)/11_final.v
+xcheck: $(XCHECK_NETLIST)
+	WORK_DIR=$(OUT)/gatesim/xcheck scripts/run_xcheck.sh $< 2>&1 | tee $(OUT)/logs/xcheck.log
+
+xcheck-bad: $(XCHECK_NETLIST)
+	WORK_DIR=$(OUT)/gatesim/xcheck_bad tests/cases/xcheck_ready_undriven.sh $< 2>&1 | tee $(OUT)/logs/xcheck_bad.log
+
+# scan shift through every chain of the final netlist, and its failure on broken chains
+$(REPORT_DIR)/7_scan_chains.txt: $(OUT)/7_scan.odb
+
+scan-shift: $(OUT)/11_final.v $(REPORT_DIR)/7_scan_chains.txt
+	WORK_DIR=$(OUT)/gatesim/scan_shift scripts/run_scan_shift.sh $^ 2>&1 | tee $(OUT)/logs/scan_shift.log
+
+scan-shift-bad: $(OUT)/11_final.v $(REPORT_DIR)/7_scan_chains.txt
+	WORK_DIR=$(OUT)/gatesim/scan_bad tests/cases/scan_bad_chains.sh $^ 2>&1 | tee $(OUT)/logs/scan_shift_bad.log
+
+# targets of the specification that the sign-off command does not measure
+FINAL_DB := $(OUT)/11_final.odb
+FINAL_SPEF := $(OUT)/11_final.spef
+
+check-vt-share: $(FINAL_DB)
+	CHECKED_DB=$(FINAL_DB) $(OPENROAD) -no_init -exit scripts/check_vt_share.tcl \
+	  2>&1 | tee $(OUT)/logs/check_vt_share.log
+
+check-outline: $(OUT)/2_floorplan.odb $(FINAL_DB)
+	FLOORPLAN_DB=$(OUT)/2_floorplan.odb CHECKED_DB=$(FINAL_DB) $(OPENROAD) -no_init -exit scripts/check_outline.tcl \
+	  2>&1 | tee $(OUT)/logs/check_outline.log
+
+# the routed tree by default; CLOCK_TREE_DB and CLOCK_TREE_SPEF take another database
+CLOCK_TREE_DB ?= $(FINAL_DB)
+CLOCK_TREE_SPEF ?= $(FINAL_SPEF)
+check-clock-tree: $(CLOCK_TREE_DB) $(CLOCK_TREE_SPEF)
+	CHECKED_DB=$(CLOCK_TREE_DB) SPEF_FILE=$(CLOCK_TREE_SPEF) $(OPENROAD) -no_init -threads $(THREADS) -exit \
+	  scripts/check_clock_tree.tcl 2>&1 | tee $(OUT)/logs/check_clock_tree.log
+
+# the table of bank read paths, written to $(REPORT_DIR)/bank_paths.txt
+bank-paths: $(FINAL_DB) $(FINAL_SPEF)
+	CHECKED_DB=$(FINAL_DB) SPEF_FILE=$(FINAL_SPEF) $(OPENROAD) -no_init -threads $(THREADS) -exit \
+	  scripts/report_bank_paths.tcl 2>&1 | tee $(OUT)/logs/bank_paths.log
+
+# each check must reject a bad database made from a good one
+check-vt-share-bad: $(OUT)/6_place.odb
+	PLACED_DB=$< BAD_DB=$(OUT)/vt_bad.odb $(OPENROAD) -no_init -exit tests/cases/vt_bad.tcl \
+	  2>&1 | tee $(OUT)/logs/vt_bad.log
+	if CHECKED_DB=$(OUT)/vt_bad.odb $(OPENROAD) -no_init -exit scripts/check_vt_share.tcl \
+	    > $(OUT)/logs/check_vt_share_bad.log 2>&1; then \
+	  echo "check_vt_share passed a bad database"; exit 1; \
+	fi
+	grep "^FAIL slvt_share" $(OUT)/logs/check_vt_share_bad.log
+
+check-outline-bad: $(OUT)/2_floorplan.odb
+	FLOORPLAN_DB=$< BAD_DB=$(OUT)/outline_bad.odb $(OPENROAD) -no_init -exit tests/cases/outline_bad.tcl \
+	  2>&1 | tee $(OUT)/logs/outline_bad.log
+	if FLOORPLAN_DB=$(OUT)/outline_bad.odb CHECKED_DB=$(OUT)/outline_bad.odb $(OPENROAD) -no_init -exit \
+	    scripts/check_outline.tcl > $(OUT)/logs/check_outline_bad.log 2>&1; then \
+	  echo "check_outline passed a bad database"; exit 1; \
+	fi
+	grep "^FAIL start_utilization" $(OUT)/logs/check_outline_bad.log
+	grep "^FAIL die_aspect" $(OUT)/logs/check_outline_bad.log
+
+check-clock-tree-bad: $(OUT)/8_cts.odb
+	PLACED_DB=$< BAD_DB=$(OUT)/clock_bad.odb $(OPENROAD) -no_init -exit tests/cases/clock_bad.tcl \
+	  2>&1 | tee $(OUT)/logs/clock_bad.log
+	if CHECKED_DB=$(OUT)/clock_bad.odb $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/check_clock_tree.tcl \
+	    > $(OUT)/logs/check_clock_tree_bad.log 2>&1; then \
+	  echo "check_clock_tree passed a bad database"; exit 1; \
+	fi
+	grep "^FAIL skew_SS" $(OUT)/logs/check_clock_tree_bad.log
+
+bank-paths-bad: $(OUT)/8_cts.odb
+	PLACED_DB=$< BAD_DB=$(OUT)/bank_bad.odb $(OPENROAD) -no_init -exit tests/cases/bank_bad.tcl \
+	  2>&1 | tee $(OUT)/logs/bank_bad.log
+	if REPORT_DIR=$(OUT)/logs CHECKED_DB=$(OUT)/bank_bad.odb $(OPENROAD) -no_init -threads $(THREADS) -exit \
+	    scripts/report_bank_paths.tcl > $(OUT)/logs/report_bank_paths_bad.log 2>&1; then \
+	  echo "report_bank_paths passed a bad database"; exit 1; \
+	fi
+	grep "^FAIL slack" $(OUT)/logs/report_bank_paths_bad.log
+	grep "^FAIL fixed_latency" $(OUT)/logs/report_bank_paths_bad.log
+
+# every stage from this checkout to the GDS, the sign-off command in every mode and corner,
+# and the project's own checks; a failure of either leaves the other to finish
+OWN_CHECKS := check-floorplan check-floorplan-bad xcheck xcheck-bad scan-shift scan-shift-bad \
+  check-vt-share check-vt-share-bad check-outline check-outline-bad check-clock-tree check-clock-tree-bad \
+  bank-paths bank-paths-bad
+signoff: gds $(OUT)/11_final.v $(OUT)/11_final.spef
+	status=0; \
+	signoff run signoff/simtile.toml -j $(THREADS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(OUT)/logs/own_$$check.log 2>&1; then \
+	    echo "PASS  $$check"; \
+	  else \
+	    echo "FAIL  $$check, see $(OUT)/logs/own_$$check.log"; status=1; \
+	  fi; \
+	done | tee $(BUILD)/own_checks.txt; \
+	if grep -q "^FAIL" $(BUILD)/own_checks.txt; then status=1; fi; \
+	exit $$status
 
 # bump sites, as signoff/simtile.toml lists them under [power]
 power-sources: $(OUT)/3_pdn.odb

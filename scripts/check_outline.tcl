@@ -1,0 +1,102 @@
+set floorplan_file $::env(FLOORPLAN_DB)
+set checked_file $::env(CHECKED_DB)
+source flow/settings/floorplan.tcl
+
+set failures 0
+proc judge {name ok detail} {
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr ::failures
+  }
+}
+
+proc load {file} {
+  if {![file exists $file]} {
+    puts "FAIL load: $file does not exist"
+    exit 1
+  }
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $file
+  return [[$db getChip] getBlock]
+}
+
+proc microns {block value} {
+  return [expr {double($value) / [$block getDbUnitsPerMicron]}]
+}
+
+proc size {block box} {
+  return [list [microns $block [expr {[$box xMax] - [$box xMin]}]] [microns $block [expr {[$box yMax] - [$box yMin]}]]]
+}
+
+proc aspect {width height} {
+  return [expr {max($width, $height) / min($width, $height)}]
+}
+
+# standard-cell and macro area by LEF outline, without taps, fill and decap
+proc areas {block} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [list $cells $macros]
+}
+
+# starting utilization of the synthesized cells
+set floorplan [load $floorplan_file]
+lassign [size $floorplan [$floorplan getCoreArea]] start_width start_height
+lassign [areas $floorplan] start_cells start_macros
+set start [expr {($start_cells + $start_macros) / ($start_width * $start_height)}]
+# the floorplan rounds the core height to its grid, and one step of it moves
+# the utilization by this much
+set tolerance [expr {$utilization * $grid_y / $start_height}]
+puts [format "floorplan: core %.3f x %.3f um, cells %.1f um2, macros %.1f um2" \
+  $start_width $start_height $start_cells $start_macros]
+judge start_utilization [expr {abs($start - $utilization) <= $tolerance}] \
+  [format "%.2f%% of the core, target %.0f%% within %.2f points (one %.2f um step of the core height)" \
+    [expr {100 * $start}] [expr {100 * $utilization}] [expr {100 * $tolerance}] $grid_y]
+
+# outline and utilization of the checked database
+set block [load $checked_file]
+lassign [size $block [$block getDieArea]] die_width die_height
+lassign [size $block [$block getCoreArea]] core_width core_height
+lassign [areas $block] cells macros
+set core_area [expr {$core_width * $core_height}]
+puts [format "die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um (%.1f um2)" \
+  $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height $core_area]
+puts [format "standard cells %.1f um2, macros %.1f um2" $cells $macros]
+puts [format "utilization %.1f%% (standard cells over the core less the macros)" \
+  [expr {100 * $cells / ($core_area - $macros)}]]
+puts [format "utilization %.1f%% (standard cells and macros over the core)" \
+  [expr {100 * ($cells + $macros) / $core_area}]]
+
+set die_aspect [aspect $die_width $die_height]
+set core_aspect [aspect $core_width $core_height]
+judge die_aspect [expr {$die_aspect <= $aspect_limit}] [format "%.3f:1, limit %.1f:1" $die_aspect $aspect_limit]
+judge core_aspect [expr {$core_aspect <= $aspect_limit}] [format "%.3f:1, limit %.1f:1" $core_aspect $aspect_limit]
+
+set start_die [$floorplan getDieArea]
+set die [$block getDieArea]
+set same 1
+foreach corner {xMin yMin xMax yMax} {
+  if {[$die $corner] != [$start_die $corner]} {
+    set same 0
+  }
+}
+lassign [size $floorplan $start_die] start_die_width start_die_height
+judge outline_fixed $same [format "die %.3f x %.3f um, %.3f x %.3f um at the floorplan" \
+  $die_width $die_height $start_die_width $start_die_height]
+
+if {$failures} {
+  puts "check_outline: $failures failed"
+  exit 1
+}
+puts "check_outline: passed"

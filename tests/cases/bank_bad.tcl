@@ -1,0 +1,53 @@
+# a clock-tree database with bank 0 moved to the far corner of the south-east
+# quadrant and an extra register on every read-data bit of bank 15, which
+# report_bank_paths must reject for slack and for latency
+set placed_file $::env(PLACED_DB)
+set bad_file $::env(BAD_DB)
+read_db $placed_file
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc find_bank {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string map {\\ {}} [$inst getName]] eq $name} {
+      return $inst
+    }
+  }
+  error "no macro $name"
+}
+
+set far [find_bank {u_quadrant_nw.g_bank[0].u_sram.u_macro}]
+set corner [[find_bank {u_quadrant_se.g_bank[3].u_sram.u_macro}] getBBox]
+$far setPlacementStatus PLACED
+$far setLocation [$corner xMin] [$corner yMin]
+$far setPlacementStatus FIRM
+
+set late [find_bank {u_quadrant_se.g_bank[3].u_sram.u_macro}]
+set clock_net [[$late findITerm clk] getNet]
+set flop_master [$db findMaster DFFHQNx1_ASAP7_75t_R]
+set index 0
+foreach iterm [$late getITerms] {
+  if {![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  set flop [odb::dbInst_create $block $flop_master "bank_bad_stage_$index"]
+  set moved [odb::dbNet_create $block "bank_bad_data_$index"]
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $moved
+    }
+  }
+  [$flop findITerm D] connect $net
+  [$flop findITerm QN] connect $moved
+  [$flop findITerm CLK] connect $clock_net
+  set box [$iterm getBBox]
+  $flop setLocation [$box xMax] [$box yMin]
+  $flop setPlacementStatus PLACED
+  incr index
+}
+puts "bank 0 moved, $index registers added after bank 15"
+
+write_db $bad_file
