@@ -40,7 +40,7 @@ foreach name {VDD VSS} {
     }
     set column_straps {}
     foreach strap $straps {
-      set phase [expr {fmod([lindex $strap 0] - [lindex $first 0] + 0.5, $bump_pitch)}]
+      set phase [expr {fmod(fmod([lindex $strap 0] - [lindex $first 0] + 0.5, $bump_pitch) + $bump_pitch, $bump_pitch)}]
       if {$phase < 1.0} {
         lappend column_straps $strap
       }
