@@ -21,7 +21,7 @@ export STAGE_DIR := $(OUT)
 export REPORT_DIR := $(OUT)/reports
 export LIB_DIR := $(OUT)/lib
 
-.PHONY: all synth floorplan pdn swap global_place place scan cts global_route detail_route finish gds ci-place libs \
+.PHONY: all synth floorplan pdn swap global_place place scan cts global_route detail_route finish gds handoff ci-place libs \
         check-floorplan check-floorplan-bad power-sources xcheck xcheck-bad scan-shift scan-shift-bad \
         check-vt-share check-outline check-clock-tree bank-paths \
         check-vt-share-bad check-outline-bad check-clock-tree-bad bank-paths-bad signoff clean FORCE
@@ -141,6 +141,20 @@ $(OUT)/$(DESIGN).gds: $(OUT)/11_final.def $(OUT)/klayout.lyt
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(OUT)/logs/12_gds.log
 	mv $@.part $@
 
+# hand-off views: Liberty for each corner from a session of its own, the abstract with the pins in
+# port order, and the SDC as read
+$(OUT)/simtile_SS.lib $(OUT)/simtile_abstract.lef $(OUT)/simtile.sdc &: $(OUT)/11_final.odb flow/handoff.tcl
+	CORNER=SS $(OPENROAD) -no_init -threads $(THREADS) -exit flow/handoff.tcl 2>&1 | tee $(OUT)/logs/13_handoff_SS.log
+
+$(OUT)/simtile_FF.lib: $(OUT)/11_final.odb flow/handoff.tcl
+	CORNER=FF $(OPENROAD) -no_init -threads $(THREADS) -exit flow/handoff.tcl 2>&1 | tee $(OUT)/logs/13_handoff_FF.log
+
+$(OUT)/simtile.lef: $(OUT)/simtile_abstract.lef rtl/simtile.sv scripts/order_lef_pins.py
+	$(PYTHON_EXE) scripts/order_lef_pins.py $< rtl/simtile.sv $@
+
+HANDOFF := $(OUT)/$(DESIGN).gds $(OUT)/11_final.v $(OUT)/11_final.spef $(OUT)/simtile.lef \
+  $(OUT)/simtile_SS.lib $(OUT)/simtile_FF.lib $(OUT)/simtile.sdc
+
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/3_pdn.odb
@@ -153,6 +167,7 @@ global_route: $(OUT)/9_global_route.odb
 detail_route: $(OUT)/10_detail_route.odb
 finish: $(OUT)/11_final.odb
 gds: $(OUT)/$(DESIGN).gds
+handoff: $(HANDOFF)
 
 # the flow through global placement, for every landing
 ci-place: $(OUT)/5_global_place.odb check-floorplan
@@ -259,7 +274,7 @@ bank-paths-bad: $(OUT)/8_cts.odb
 OWN_CHECKS := check-floorplan check-floorplan-bad xcheck xcheck-bad scan-shift scan-shift-bad \
   check-vt-share check-vt-share-bad check-outline check-outline-bad check-clock-tree check-clock-tree-bad \
   bank-paths bank-paths-bad
-signoff: gds $(OUT)/11_final.v $(OUT)/11_final.spef
+signoff: $(HANDOFF)
 	status=0; \
 	signoff run signoff/simtile.toml -j $(THREADS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
 	for check in $(OWN_CHECKS); do \

@@ -894,9 +894,40 @@ Clock
 
 There is one clock, ``clk``, at 850 MHz (1.176 ns) in the functional mode ``func`` (``scan_en`` = 0)
 and at 100 MHz (10 ns) in the scan shift mode ``shift`` (``scan_en`` = 1). One tree from the west
-``clk`` pin serves about 8,300 flip-flops, the clock gates and the 20 macros at 1 x 2. The SRAM
-clock pins join the register tree after clock tree synthesis, and the registers on port paths are
-balanced to within the port-skew limit.
+``clk`` pin serves about 8,300 flip-flops, the clock gates and the 20 macros at 1 x 2.
+
+A BUFx12 stands beside the ``clk`` pin and drives the trunk, so the input's driving cell sees one
+short wire. The tree builder then builds one BUFx12 tree in LVT, with clock wires estimated on M5.
+The SRAM clock pins are kept off the tree while it is built, because the builder would give the
+macros a tree of their own clocked well ahead of the registers. Afterwards each SRAM clock pin is
+driven by a buffer of its own, hung on the ungated tree where its clock arrives 15 to 45 ps ahead of
+the register mean at SS. The fakeram views ask for 50 ps of hold at every input and every corner,
+and the earlier clock meets most of it without delay cells on the address and data inputs. Setup
+into the SRAMs has over 250 ps of slack, so the advance costs nothing there, and it helps the read
+paths that start at the macros. An SRAM more than 15 um from its feed gets a second buffer at its
+pin, so that the stub's resistance does not delay it as much at FF as at SS.
+
+The registers on port paths are balanced on the register mean after the tree is built. In up to
+four rounds, a leaf whose port registers arrive early gets a buffer between it and them, and a leaf
+whose port registers arrive late is moved once to an earlier net near it, or else its port registers
+take a buffer fed from a net ahead of the mean. The sign-off limit is 5% of the period or 30 ps,
+whichever is larger.
+
+The clock plan holds the register tree to the targets below at SS after routing, checked by
+scripts/check_clock_tree.tcl. They keep hold repair, which grows with skew, and the port budgets,
+which count from the mean arrival, within reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - insertion delay at any register clock pin
+     - at most 400 ps
+   * - register skew (latest less earliest)
+     - at most 100 ps
+   * - SRAM clock pin against the register mean
+     - 60 ps ahead to 10 ps behind, at SS and FF
 
 Reset
 -----
@@ -973,9 +1004,13 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails, M5 and M6 straps over cells and macros (the macro supply pins are on
-M4), and M7, M8 and M9 straps. For the static analysis each rail is fed only at bump sites on a 50
-um pitch, with VDD and VSS staggered. Each bump is modelled as feed points spread over a 16 um pad
-on M9 straps at least 1.6 um wide. Macro power for the analysis is 1.5 mW for each 256x64 or 256x128
+M4), and M7, M8 and M9 straps. M8 and M9 carry straps of 2 um, M8's widest, at 12.5 um for each net,
+with VDD and VSS alternating every 6.25 um. For the static analysis each rail is fed only at bump
+sites on a 50 um pitch. The VSS rows lie on the die's middle and 50 um apart, the VDD rows half a
+pitch off them, and each rail's columns are the straps nearest a 50 um lattice centred on the die.
+This gives 16 VDD and 12 VSS bumps. Each bump is modelled as five feed points along 14 um of one M9
+strap under its 16 um pad. scripts/power_sources.tcl prints the points from the grid database, and
+signoff/simtile.toml lists them. Macro power for the analysis is 1.5 mW for each 256x64 or 256x128
 and 0.8 mW for each 128x64.
 
 

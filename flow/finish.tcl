@@ -38,4 +38,4 @@ report_stage 11_final
 report_corners 11_final
 report_clock_skew -setup -digits 1 > $reports/11_final_skew.txt
 report_clock_skew -hold -digits 1 >> $reports/11_final_skew.txt
-write_image 11_final
+write_image 11_final wires

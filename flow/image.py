@@ -28,15 +28,20 @@ styles = {
     "OUTLINE": (0xFFFFFF, 0x9A9A9A, 1),
     "M4.OBS": (0x4A7FB5, 0x1F3F66, 0),
     "PLACEMENT_BLK": (0xE8A33D, 0xE8A33D, 9),
+    "M2": (0xB8C4D6, 0xB8C4D6, 0),
+    "M3": (0xD9B382, 0xD9B382, 0),
+    "M4": (0x9FC79F, 0x9FC79F, 0),
     "M5": (0x3FA34D, 0x3FA34D, 0),
     "M6": (0x8E5CC2, 0x8E5CC2, 0),
     "M7": (0xC2465C, 0xC2465C, 0),
     "M8": (0x2FA3A3, 0x2FA3A3, 0),
     "M9": (0x6B6B6B, 0x6B6B6B, 0),
 }
-# the grid stage shows the straps, the others the cells and macros
+# the grid stage shows the straps, the routed stages the wires and macros, the others the cells and macros
 if content == "grid":
     order = ["OUTLINE", "M4.OBS", "M5", "M6", "M7", "M8", "M9"]
+elif content == "wires":
+    order = ["M2", "M3", "M4", "M5", "M6", "M7", "M4.OBS"]
 else:
     order = ["M4.OBS", "PLACEMENT_BLK", "OUTLINE"]
 
