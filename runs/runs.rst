@@ -66,7 +66,7 @@ clock tree exists. Hold is on ideal clocks. Area is the standard-cell area witho
      - 7,336
 
    * - r03_scan_cts_global_route
-     - this revision
+     - c353e90
      - 1 x 2
      - clock tree (propagated, SS and FF)
      - +21.8
@@ -77,7 +77,7 @@ clock tree exists. Hold is on ideal clocks. Area is the standard-cell area witho
      - not counted
      - not counted
    * - r03_scan_cts_global_route
-     - this revision
+     - c353e90
      - 1 x 2
      - global route
      - +10.7
@@ -88,5 +88,17 @@ clock tree exists. Hold is on ideal clocks. Area is the standard-cell area witho
      - not counted
      - 8,178
 
+   * - r04_first_routed
+     - b7f6d6b
+     - 1 x 2
+     - sign-off (extracted, SS; hold worst of SS, TT, FF)
+     - +40.0
+     - 0
+     - -16.5 (SS)
+     - 0
+     - 1 router marker
+     - 60,197
+     - 8,023
+
 Cells and area at placement include 5,335 tap and end-cap cells and the buffers that repair added.
-Detailed routing and DRC have not finished yet.
+The sign-off row counts placed cells without filler, as the sign-off placement check does.
