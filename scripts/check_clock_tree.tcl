@@ -1,56 +1,11 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/settings/cts.tcl
+source scripts/check_common.tcl
 
 set checked_file $::env(CHECKED_DB)
 set spef_file [expr {[info exists ::env(SPEF_FILE)] ? $::env(SPEF_FILE) : ""}]
-
-set failures 0
-proc judge {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failures
-  }
-}
-
-foreach file [concat $checked_file $spef_file] {
-  if {![file exists $file]} {
-    puts "FAIL load: $file does not exist"
-    exit 1
-  }
-}
-
-read_kit_corners $corners
-read_db $checked_file
-read_constraints 1
-set_wire_estimates
-
-# parasitics: extracted where given, else the best estimate the database allows
-set block [ord::get_db_block]
-set detail_routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set detail_routed 1
-    break
-  }
-}
-if {$spef_file ne ""} {
-  foreach corner $corners {
-    read_spef -corner $corner $spef_file
-  }
-  puts "parasitics: $spef_file at every corner"
-} elseif {$detail_routed} {
-  puts "FAIL parasitics: $checked_file is detail-routed and SPEF_FILE names no extraction of it"
-  exit 1
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-  puts "parasitics: estimated from the global route"
-} else {
-  estimate_parasitics -placement
-  puts "parasitics: estimated from placement"
-}
+puts "parasitics: [read_timing_view $checked_file $spef_file]"
 
 proc ps {seconds} {
   return [expr {$seconds * 1e12}]

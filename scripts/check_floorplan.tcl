@@ -3,37 +3,14 @@ set placed_file $::env(CHECKED_DB)
 source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
 source flow/settings/scan.tcl
-
-set failures 0
-proc judge {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failures
-  }
-}
-
-proc load {file} {
-  if {![file exists $file]} {
-    puts "FAIL load: $file does not exist"
-    exit 1
-  }
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $file
-  return [[$db getChip] getBlock]
-}
-
-proc microns {block value} {
-  return [expr {double($value) / [$block getDbUnitsPerMicron]}]
-}
+source scripts/check_common.tcl
 
 proc area {block box} {
   return [expr {[microns $block [expr {[$box xMax] - [$box xMin]}]] * [microns $block [expr {[$box yMax] - [$box yMin]}]]}]
 }
 
 # utilization of the floorplan, from the synthesized cells and the macros
-set floorplan [load $floorplan_file]
+set floorplan [load_block $floorplan_file]
 set used 0.0
 foreach inst [$floorplan getInsts] {
   set master [$inst getMaster]
@@ -45,7 +22,7 @@ set fraction [expr {$used / [area $floorplan [$floorplan getCoreArea]]}]
 judge utilization [expr {abs($fraction - $utilization) <= 0.01}] \
   [format "%.1f%% at the floorplan, target %.0f%%" [expr {100 * $fraction}] [expr {100 * $utilization}]]
 
-set block [load $placed_file]
+set block [load_block $placed_file]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]

@@ -1,30 +1,7 @@
 set floorplan_file $::env(FLOORPLAN_DB)
 set checked_file $::env(CHECKED_DB)
 source flow/settings/floorplan.tcl
-
-set failures 0
-proc judge {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failures
-  }
-}
-
-proc load {file} {
-  if {![file exists $file]} {
-    puts "FAIL load: $file does not exist"
-    exit 1
-  }
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $file
-  return [[$db getChip] getBlock]
-}
-
-proc microns {block value} {
-  return [expr {double($value) / [$block getDbUnitsPerMicron]}]
-}
+source scripts/check_common.tcl
 
 proc size {block box} {
   return [list [microns $block [expr {[$box xMax] - [$box xMin]}]] [microns $block [expr {[$box yMax] - [$box yMin]}]]]
@@ -51,7 +28,7 @@ proc areas {block} {
 }
 
 # starting utilization of the synthesized cells
-set floorplan [load $floorplan_file]
+set floorplan [load_block $floorplan_file]
 lassign [size $floorplan [$floorplan getCoreArea]] start_width start_height
 lassign [areas $floorplan] start_cells start_macros
 set start [expr {($start_cells + $start_macros) / ($start_width * $start_height)}]
@@ -65,7 +42,7 @@ judge start_utilization [expr {abs($start - $utilization) <= $tolerance}] \
     [expr {100 * $start}] [expr {100 * $utilization}] [expr {100 * $tolerance}] $grid_y]
 
 # outline and utilization of the checked database
-set block [load $checked_file]
+set block [load_block $checked_file]
 lassign [size $block [$block getDieArea]] die_width die_height
 lassign [size $block [$block getCoreArea]] core_width core_height
 lassign [areas $block] cells macros

@@ -1,23 +1,8 @@
 set checked_file $::env(CHECKED_DB)
 source flow/settings/place.tcl
+source scripts/check_common.tcl
 
-set failures 0
-proc judge {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failures
-  }
-}
-
-if {![file exists $checked_file]} {
-  puts "FAIL load: $checked_file does not exist"
-  exit 1
-}
-set db [odb::dbDatabase_create]
-odb::read_db $db $checked_file
-set block [[$db getChip] getBlock]
+set block [load_block $checked_file]
 set dbu [$block getDbUnitsPerMicron]
 
 # standard cells by flavor, with physical-only cells and macros apart

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/settings/cts.tcl
 source flow/settings/floorplan.tcl
+source scripts/check_common.tcl
 
 set checked_file $::env(CHECKED_DB)
 set spef_file [expr {[info exists ::env(SPEF_FILE)] ? $::env(SPEF_FILE) : ""}]
@@ -16,58 +17,11 @@ set latency_limit 5
 
 # the table goes to the reports as well, clear of the tools' messages
 set report [open $reports/bank_paths.txt w]
-proc show {line} {
-  puts $line
-  puts $::report $line
-}
 
-set failures 0
-proc judge {name ok detail} {
-  if {$ok} {
-    show "PASS $name: $detail"
-  } else {
-    show "FAIL $name: $detail"
-    incr ::failures
-  }
-}
-
-foreach file [concat $checked_file $spef_file] {
-  if {![file exists $file]} {
-    show "FAIL load: $file does not exist"
-    exit 1
-  }
-}
-
-read_kit_corners $corners
-read_db $checked_file
-read_constraints 1
-set_wire_estimates
-
-# parasitics: extracted where given, else the best estimate the database allows
+set parasitics [read_timing_view $checked_file $spef_file]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set detail_routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set detail_routed 1
-    break
-  }
-}
-if {$spef_file ne ""} {
-  foreach corner $corners {
-    read_spef -corner $corner $spef_file
-  }
-  set parasitics "$spef_file at every corner"
-} elseif {$detail_routed} {
-  show "FAIL parasitics: $checked_file is detail-routed and SPEF_FILE names no extraction of it"
-  exit 1
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-  set parasitics "estimated from the global route"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
+set detail_routed [is_detail_routed $block]
 
 proc plain {name} {
   return [string map {\\ {}} $name]

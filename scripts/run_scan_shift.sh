@@ -1,34 +1,15 @@
 #!/usr/bin/env bash
 set -uo pipefail
 
-root=$(cd "$(dirname "$0")/.." && pwd)
+check_name=SCAN
+source "$(dirname "$0")/gatesim_common.sh" || exit 1
 netlist=${1:-${NETLIST:-}}
 report=${2:-${CHAIN_REPORT:-}}
 work=${WORK_DIR:-$root/build/simtile/gatesim/scan_shift}
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-
-fail() {
-  echo "SCAN FAIL: $*"
-  exit 1
-}
-
-cell_models=(
-  "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-  "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
-  "$cells/asap7sc7p5t_AO_RVT_TT_201020.v"
-  "$cells/asap7sc7p5t_OA_RVT_TT_201020.v"
-  "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
-  "$cells/empty.v"
-)
-macro_models=("$root/models/fakeram_256x64.sv" "$root/models/fakeram7_128x64.sv" "$root/models/fakeram_256x128.sv")
 
 [[ -n $netlist && -n $report ]] || fail "usage: run_scan_shift.sh NETLIST CHAIN_REPORT"
-for file in "$netlist" "$report" "$root/scripts/scan_shift_tb.sv" "${cell_models[@]}" "${macro_models[@]}"; do
-  [[ -f $file ]] || fail "$file not found"
-done
-command -v iverilog > /dev/null && command -v vvp > /dev/null || fail "iverilog or vvp not found"
-mkdir -p "$work" || fail "cannot create $work"
-rm -f "$work/netlist.v" "$work/scan_chains.svh" "$work/scan_shift.vvp" "$work/compile.log" "$work/scan_shift.log"
+prepare_work scan_shift "$netlist" "$report"
+rm -f "$work/scan_chains.svh"
 
 # chain lengths, scan_out polarities and the flops probed after half a chain of shifts
 awk -v chains_expected=8 -v probes_per_chain=4 '
@@ -102,33 +83,7 @@ awk -v chains_expected=8 -v probes_per_chain=4 '
   }
 ' "$report" > "$work/scan_chains.svh" || fail "cannot use $report"
 
-# the kit has behavioural models of the RVT cells only, and the L and SL cells share their function
-sed -E -e 's/^( +[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' \
-       -e 's/^( +)SDFHx1_ASAP7_75t_R /\1gatesim_sdfhx1 /' \
-       -e 's/^( +)DFFHQNx1_ASAP7_75t_R /\1gatesim_dffhqnx1 /' \
-       "$netlist" > "$work/netlist.v" || fail "cannot prepare the netlist"
-grep -q '^module simtile' "$work/netlist.v" || fail "no module simtile in $netlist"
-
-# a flip-flop without the delayed wrapper would race the zero-delay clock tree
-unwrapped=$(grep -oE '^ +(DFF|SDF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_R ' "$work/netlist.v" | sort -u | tr -d ' ' | tr '\n' ' ')
-[[ -z $unwrapped ]] || fail "no delayed model for $unwrapped"
-
-start=$SECONDS
-timeout "${COMPILE_TIMEOUT:-300}" iverilog -g2012 -s scan_shift_tb -I "$work" -o "$work/scan_shift.vvp" \
-  "$root/scripts/scan_shift_tb.sv" "$work/netlist.v" "${macro_models[@]}" "${cell_models[@]}" > "$work/compile.log" 2>&1
-status=$?
-[[ $status -eq 124 ]] && fail "compile timed out, see $work/compile.log"
-[[ $status -eq 0 ]] || { grep -m 20 -i 'error' "$work/compile.log"; fail "compile failed, see $work/compile.log"; }
-grep -m 20 'warning' "$work/compile.log" && fail "compile warnings, see $work/compile.log"
-echo "compiled $netlist in $((SECONDS - start)) s"
-
-start=$SECONDS
-timeout "${RUN_TIMEOUT:-540}" vvp -n "$work/scan_shift.vvp" > "$work/scan_shift.log" 2>&1
-status=$?
-grep -E '^(FAIL|chain|SCAN)' "$work/scan_shift.log" | head -80
-echo "simulated in $((SECONDS - start)) s, log $work/scan_shift.log"
-[[ $status -eq 124 ]] && fail "simulation timed out"
-[[ $status -eq 0 ]] || fail "vvp exited with $status"
-grep -q '^FAIL' "$work/scan_shift.log" && fail "see $work/scan_shift.log"
-grep -q '^SCAN PASS' "$work/scan_shift.log" || fail "no result line in $work/scan_shift.log"
+prepare_netlist "$netlist"
+compile_bench scan_shift "$netlist"
+run_bench scan_shift 540 '^(FAIL|chain|SCAN)'
 exit 0
