@@ -21,7 +21,7 @@ export STAGE_DIR := $(OUT)
 export REPORT_DIR := $(OUT)/reports
 export LIB_DIR := $(OUT)/lib
 
-.PHONY: all synth floorplan pdn swap global_place place scan cts global_route detail_route finish gds handoff ci-place libs \
+.PHONY: all synth floorplan pdn swap global_place place scan cts global_route detail_route eco finish gds handoff ci-place libs \
         check-floorplan check-floorplan-bad power-sources xcheck xcheck-bad scan-shift scan-shift-bad \
         check-vt-share check-outline check-clock-tree bank-paths \
         check-vt-share-bad check-outline-bad check-clock-tree-bad bank-paths-bad signoff clean FORCE
@@ -115,7 +115,14 @@ $(OUT)/hash/10_detail_route: $(OUT)/9_global_route.odb flow/detail_route.tcl flo
 $(OUT)/10_detail_route.odb: $(OUT)/hash/10_detail_route
 	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/detail_route.tcl 2>&1 | tee $(OUT)/logs/10_detail_route.log
 
-$(OUT)/hash/11_final: $(OUT)/10_detail_route.odb flow/finish.tcl flow/settings/finish.tcl $(POST_PLACE) FORCE
+$(OUT)/hash/10_eco: $(OUT)/10_detail_route.odb flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl \
+                    flow/settings/finish.tcl $(POST_PLACE) FORCE
+	$(hash_inputs)
+
+$(OUT)/10_eco.odb: $(OUT)/hash/10_eco
+	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/eco.tcl 2>&1 | tee $(OUT)/logs/10_eco.log
+
+$(OUT)/hash/11_final: $(OUT)/10_eco.odb flow/finish.tcl flow/settings/finish.tcl $(POST_PLACE) FORCE
 	$(hash_inputs)
 
 $(OUT)/11_final.odb: $(OUT)/hash/11_final
@@ -165,6 +172,7 @@ scan: $(OUT)/7_scan.odb
 cts: $(OUT)/8_cts.odb
 global_route: $(OUT)/9_global_route.odb
 detail_route: $(OUT)/10_detail_route.odb
+eco: $(OUT)/10_eco.odb
 finish: $(OUT)/11_final.odb
 gds: $(OUT)/$(DESIGN).gds
 handoff: $(HANDOFF)

@@ -173,8 +173,8 @@ foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 10
 }
 
 # port registers balanced on the mean. Those clocked early get a buffer of
-# their own on their leaf, those clocked late move to the nearest earlier
-# leaf of the ungated tree.
+# their own on their leaf, those clocked late move once to the nearest
+# earlier net of the ungated tree.
 set report [open $reports/8_cts_port_registers.txt w]
 puts $report "[dict size $registers] port registers"
 set port_buffers 0
@@ -250,55 +250,14 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
         }
       }
     }
-    if {$best ne {}} {
-      $input disconnect
-      $input connect [lindex $best 0]
-      dict set moved [$driver getName] 1
-      puts $report [format "  %s moves to %s, %.1f um away" [$driver getName] [[lindex $best 0] getName] [lindex $best 1]]
-      continue
-    }
-
-    # otherwise the late registers take a buffer of their own from an earlier
-    # net, and the next round delays them onto the mean
-    set x 0
-    set y 0
-    foreach entry $entries {
-      lassign [[[lindex $entry 0] getInst] getLocation] inst_x inst_y
-      incr x $inst_x
-      incr y $inst_y
-    }
-    set x [expr {$x / [llength $entries]}]
-    set y [expr {$y / [llength $entries]}]
-    foreach candidate $tree_nets {
-      lassign $candidate other latency
-      if {$latency < $mean_latency(SS) - 3 * $port_early_target || $latency > $mean_latency(SS) - $port_early_target} {
-        continue
-      }
-      lassign [[[$other getFirstOutput] getInst] getLocation] feed_x feed_y
-      set distance [expr {(abs($feed_x - $x) + abs($feed_y - $y)) / double($dbu)}]
-      if {$distance <= $port_move_distance && ($best eq {} || $distance < [lindex $best 1])} {
-        set best [list $other $distance]
-      }
-    }
     if {$best eq {}} {
       puts $report [format "  %s: no tree net near %.1f ps within %.1f um" [$driver getName] $wanted $port_move_distance]
       continue
     }
-    incr port_buffers
-    set buffer [odb::dbInst_create $block [$db findMaster $port_clock_buffer] port_clock_buffer_$port_buffers]
-    set feed [odb::dbNet_create $block port_clock_$port_buffers]
-    $feed setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $best 0]
-    [$buffer findITerm Y] connect $feed
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    foreach entry $entries {
-      set iterm [lindex $entry 0]
-      $iterm disconnect
-      $iterm connect $feed
-    }
-    puts $report [format "  %d registers of %s move to %s from %s, %.1f um away" [llength $entries] $name \
-      [$buffer getName] [[lindex $best 0] getName] [lindex $best 1]]
+    $input disconnect
+    $input connect [lindex $best 0]
+    dict set moved [$driver getName] 1
+    puts $report [format "  %s moves to %s, %.1f um away" [$driver getName] [[lindex $best 0] getName] [lindex $best 1]]
   }
   detailed_placement
   estimate_parasitics -placement

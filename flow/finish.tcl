@@ -4,7 +4,7 @@ source flow/settings/cts.tcl
 source flow/settings/finish.tcl
 
 read_kit_corners $corners
-read_db $out/10_detail_route.odb
+read_db $out/10_eco.odb
 read_constraints 1
 set_wire_estimates
 

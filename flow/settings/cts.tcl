@@ -7,7 +7,7 @@ set cluster_size 20
 set cluster_diameter 40
 
 set sram_clock_pin clk
-set hold_margin 5
+set hold_margin 15
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 
 # clock buffer beside the clk pin
@@ -24,4 +24,3 @@ set port_window 12
 set port_rounds 4
 set port_clock_buffer BUFx4_ASAP7_75t_L
 set port_move_distance 60
-set port_early_target 25
