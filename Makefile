@@ -48,7 +48,8 @@ define hash_inputs
 endef
 
 KIT := flow/settings/kit.tcl
-COMMON := flow/common.tcl flow/image.py $(KIT)
+# the pictures change no database, so flow/image.py is left out of the stage hashes
+COMMON := flow/common.tcl $(KIT)
 SDC := constraints/func.sdc constraints/shift.sdc
 
 $(OUT)/hash/1_synth: flow/synth.tcl flow/synth_timing.tcl flow/abc.script flow/settings/synth.tcl $(COMMON) \
