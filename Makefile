@@ -116,8 +116,12 @@ $(OUT)/hash/10_detail_route: $(OUT)/9_global_route.odb flow/detail_route.tcl flo
 $(OUT)/10_detail_route.odb: $(OUT)/hash/10_detail_route
 	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/detail_route.tcl 2>&1 | tee $(OUT)/logs/10_detail_route.log
 
-$(OUT)/hash/10_eco: $(OUT)/10_detail_route.odb flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl \
-                    flow/settings/finish.tcl $(POST_PLACE) FORCE
+$(OUT)/10_detail_route.spef: $(OUT)/10_detail_route.odb flow/extract.tcl flow/settings/finish.tcl
+	EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) -no_init -threads $(THREADS) -exit flow/extract.tcl \
+	  2>&1 | tee $(OUT)/logs/10_extract.log
+
+$(OUT)/hash/10_eco: $(OUT)/10_detail_route.odb $(OUT)/10_detail_route.spef flow/eco.tcl flow/settings/eco.tcl \
+                    flow/settings/route.tcl flow/settings/finish.tcl $(POST_PLACE) FORCE
 	$(hash_inputs)
 
 $(OUT)/10_eco.odb: $(OUT)/hash/10_eco
@@ -278,21 +282,23 @@ bank-paths-bad: $(OUT)/8_cts.odb
 	grep "^FAIL slack" $(OUT)/logs/report_bank_paths_bad.log
 	grep "^FAIL fixed_latency" $(OUT)/logs/report_bank_paths_bad.log
 
-# every stage from this checkout to the GDS, the sign-off command in every mode and corner,
-# and the project's own checks; a failure of either leaves the other to finish
+# every stage from this checkout to the GDS and the hand-off views, then the sign-off command in every
+# mode and corner beside the project's own checks; a failure of one leaves the others to finish
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 OWN_CHECKS := check-floorplan check-floorplan-bad xcheck xcheck-bad scan-shift scan-shift-bad \
   check-vt-share check-vt-share-bad check-outline check-outline-bad check-clock-tree check-clock-tree-bad \
   bank-paths bank-paths-bad
 signoff: $(HANDOFF)
-	status=0; \
-	signoff run signoff/simtile.toml -j $(THREADS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
+	signoff run signoff/simtile.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & command=$$!; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(OUT)/logs/own_$$check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$check THREADS=2 > $(OUT)/logs/own_$$check.log 2>&1; then \
 	    echo "PASS  $$check"; \
 	  else \
-	    echo "FAIL  $$check, see $(OUT)/logs/own_$$check.log"; status=1; \
+	    echo "FAIL  $$check, see $(OUT)/logs/own_$$check.log"; \
 	  fi; \
-	done | tee $(BUILD)/own_checks.txt; \
+	done > $(BUILD)/own_checks.txt; \
+	wait $$command; status=$$?; \
+	cat $(BUILD)/signoff.log $(BUILD)/own_checks.txt; \
 	if grep -q "^FAIL" $(BUILD)/own_checks.txt; then status=1; fi; \
 	exit $$status
 

@@ -14,18 +14,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# timing on the extracted wires
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef $::out/$name.spef
-  foreach corner $::corners {
-    read_spef -corner $corner $::out/$name.spef
-  }
-  report_stage $name
-  report_corners $name
+# timing on the wires as extracted before this session
+foreach corner $corners {
+  read_spef -corner $corner $out/10_detail_route.spef
 }
-extract 10_eco_before
+report_stage 10_eco_before
+report_corners 10_eco_before
 
 # cells as they stand, to find what the repair adds, resizes or moves
 set before {}
@@ -84,4 +78,3 @@ global_route -end_incremental
 detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 check_placement -verbose
 write_db $out/10_eco.odb
-extract 10_eco
