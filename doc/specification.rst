@@ -909,9 +909,8 @@ pin, so that the stub's resistance does not delay it as much at FF as at SS.
 
 The registers on port paths are balanced on the register mean after the tree is built. In up to
 four rounds, a leaf whose port registers arrive early gets a buffer between it and them, and a leaf
-whose port registers arrive late is moved once to an earlier net near it, or else its port registers
-take a buffer fed from a net ahead of the mean. The sign-off limit is 5% of the period or 30 ps,
-whichever is larger.
+whose port registers arrive late is moved once to an earlier net within 60 um, where there is one.
+The sign-off limit is 5% of the period or 30 ps, whichever is larger.
 
 The clock plan holds the register tree to the targets below at SS after routing, checked by
 scripts/check_clock_tree.tcl. They keep hold repair, which grows with skew, and the port budgets,
@@ -955,6 +954,9 @@ Eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` are stitched by placemen
 100 MHz. Flip-flops are replaced by ``SDFH`` scan cells by a database script because the flow's scan
 replacement fails on this kit. The two reset synchronizer flip-flops stay off the chains. In the RTL
 ``scan_in`` is unused and ``scan_out`` is tied low, and the chains are added after placement.
+``SDFHx1`` has only a ``QN`` output, so every stage inverts, and the chain report gives each flop's
+position and polarity. scripts/run_scan_shift.sh shifts a pseudo-random sequence through all eight
+chains of the final netlist and compares every ``scan_out`` and four flops in each chain's middle.
 
 Clock gating
 ------------
@@ -1229,17 +1231,25 @@ Liberty areas of the synthesis report, before placement, and include the macros.
      - 56,440 (78.0%)
      - 4,622 (6.4%)
      - 22,861 um2
-   * - 1 x 2, built (run r02)
+   * - 1 x 2, run r02
      - 48,838
      - 8,707 (17.8%)
      - 36,724 (75.2%)
      - 3,407 (7.0%)
      - 20,141 um2
+   * - 1 x 2, frozen RTL (run r05)
+     - 48,915
+     - 8,672 (17.7%)
+     - 36,614 (74.9%)
+     - 3,609 (7.4%)
+     - 20,140 um2
 
 Cells are standard cells, and the areas include the 20 macros. SLVT stays well under its limit of
 35%. The macros take 13,759 um2 of the area in their Liberty views, so the standard cells of the
-1 x 2 build take 6,381 um2 before placement. At 56% the floorplan script sets a core of
-200.880 by 181.440 um (die 205.200 by 185.760 um, aspect 1.11) for run r02. The locked ceiling is 96,000 cells, and
+1 x 2 build take 6,381 um2 before placement. Run r05 maps register arrays to flip-flops before
+the rest of synthesis, which names every register as the RTL does and changes the count by 77
+cells. At 56% the floorplan script sets a core of 200.880 by 181.440 um (die 205.200 by 185.760 um,
+aspect 1.11) for both runs. The locked ceiling is 96,000 cells, and
 synthesis may hold 1.5 times that. The estimate of about 104,000 cells for 2 x 4 is therefore above
 the locked ceiling, although within what synthesis may hold.
 
@@ -1298,13 +1308,18 @@ printed by the floorplan step and recorded with its run.
 IR drop
 -------
 
-The limit is 2% of the supply on each rail, 12.6 mV at 0.63 V. The tile is flat and the analysis
-feeds it from the bump sites, so the whole limit belongs to this one level. The macros draw 28.6 mW
-in all, and each bank row draws 12 mW in a strip only 44 um tall, which is the densest load of the
-tile. Fed at one point per bump on a 50 um pitch, such a row is estimated to drop 2.2 to 2.4%,
-which is why each bump is spread over a 16 um pad on M9 straps of at least 1.6 um. The standard-cell
-power is set from the workload activity on the synthesized netlist, and the drop is measured on the
-first placed database and again at sign-off. No drop figure is stated until that analysis has run.
+The limit is 2% of the supply on each rail, 14 mV at the typical corner's 0.7 V, where the sign-off
+power analysis runs. The tile is flat and the analysis feeds it from the bump sites, so the whole
+limit belongs to this one level. The macros draw 28.6 mW in all, and each bank row draws 12 mW in a
+strip only 44 um tall, which is the densest load of the tile. Fed at one point per bump on a 50 um
+pitch, such a row is estimated to drop 2.2 to 2.4%, which is why each bump is spread over a 16 um
+pad. The standard-cell power comes from the workload activity on the final netlist.
+
+The first routed run (r04), with 1.6 um M8 and M9 straps at 25 um for each net and a bump lattice
+that left the south and east edges 50 um from a VSS bump, dropped 5.6% on VSS and 2.9% on VDD, worst
+at the row state and column partial macros in the south-east. The straps are now 2 um wide, the
+widest M8 allows, at 12.5 um for each net, and the lattice is centred on the die. The drop was not
+analysed on the placed database, because the sign-off analysis needs the final netlist's activity.
 
 
 Hand-off
