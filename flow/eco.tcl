@@ -21,6 +21,19 @@ foreach corner $corners {
 report_stage 10_eco_before
 report_corners 10_eco_before
 
+# a database that misses nothing passes unchanged
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+foreach corner $corners {
+  if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} {
+    incr misses
+  }
+}
+if {!$misses} {
+  puts "10_eco: no hold, slew or capacitance miss, the routed database passes unchanged"
+  write_db $out/10_eco.odb
+  exit
+}
+
 # cells as they stand, to find what the repair adds, resizes or moves
 set before {}
 foreach inst [$block getInsts] {
@@ -75,6 +88,26 @@ dict for {name net} $nets {
 puts "10_eco: $changed cells added, resized or moved, [dict size $nets] nets to route again"
 global_route -end_incremental
 
-detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+# the router can find an untouched pin beside a new cell without access
+# (DRT-1231) and stop. That pin's net then loses its wires and the route runs
+# again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+    error $message
+  }
+  set net [[$block findITerm $pin] getNet]
+  puts "10_eco: $pin has no access point, [$net getName] is routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 check_placement -verbose
 write_db $out/10_eco.odb
