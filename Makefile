@@ -149,9 +149,9 @@ $(OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 # the fakeram macros have no layout
 $(OUT)/$(DESIGN).gds: $(OUT)/11_final.def $(OUT)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(OUT)/11_final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.part -rd tech_file=$(OUT)/klayout.lyt \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(OUT)/$(DESIGN).part.gds -rd tech_file=$(OUT)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(OUT)/logs/12_gds.log
-	mv $@.part $@
+	mv $(OUT)/$(DESIGN).part.gds $@
 
 # hand-off views: Liberty for each corner from a session of its own, the abstract with the pins in
 # port order, and the SDC as read
