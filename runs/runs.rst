@@ -100,5 +100,17 @@ clock tree exists. Hold is on ideal clocks. Area is the standard-cell area witho
      - 60,197
      - 8,023
 
+   * - r05_signoff
+     - 8774b0f
+     - 1 x 2
+     - sign-off (extracted, SS; hold worst of SS, TT, FF)
+     - +42.8
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 1 router marker
+     - 61,020
+     - 8,084
+
 Cells and area at placement include 5,335 tap and end-cap cells and the buffers that repair added.
 The sign-off row counts placed cells without filler, as the sign-off placement check does.

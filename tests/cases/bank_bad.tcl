@@ -1,6 +1,7 @@
 # a clock-tree database with bank 0 moved to the far corner of the south-east
-# quadrant and an extra register on every read-data bit of bank 15, which
-# report_bank_paths must reject for slack and for latency
+# quadrant behind a chain of buffers on one read-data bit, and an extra
+# register on every read-data bit of bank 15, which report_bank_paths must
+# reject for slack and for latency
 set placed_file $::env(PLACED_DB)
 set bad_file $::env(BAD_DB)
 read_db $placed_file
@@ -22,6 +23,29 @@ set corner [[find_bank {u_quadrant_se.g_bank[3].u_sram.u_macro}] getBBox]
 $far setPlacementStatus PLACED
 $far setLocation [$corner xMin] [$corner yMin]
 $far setPlacementStatus FIRM
+
+# a chain of buffers on one read-data bit of the moved bank, so that its
+# stage misses setup however much slack the design had
+set first_bit [$far findITerm rd_out\[0\]]
+set net [$first_bit getNet]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set box [$first_bit getBBox]
+set driven $net
+for {set stage 0} {$stage < 60} {incr stage} {
+  set buffer [odb::dbInst_create $block $buffer_master "bank_bad_delay_$stage"]
+  set output [odb::dbNet_create $block "bank_bad_delay_net_$stage"]
+  foreach load [$driven getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $output
+    }
+  }
+  [$buffer findITerm A] connect $driven
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set driven $output
+}
 
 set late [find_bank {u_quadrant_se.g_bank[3].u_sram.u_macro}]
 set clock_net [[$late findITerm clk] getNet]
