@@ -3,8 +3,15 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN := simtile
+# speed grade: the sign-off configuration signoff/$(GRADE).toml and the build folder $(BUILD)/$(GRADE);
+# simtile is the 850 MHz grade, simtile_1ghz the 1 GHz grade
+GRADE ?= simtile
+GRADES := simtile simtile_1ghz
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is one of $(GRADES), not $(GRADE))
+endif
 BUILD ?= build
-OUT := $(BUILD)/$(DESIGN)
+OUT := $(BUILD)/$(GRADE)
 THREADS ?= 4
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -16,7 +23,7 @@ PYTHON_EXE ?= python3
 RTL_PACKAGE := rtl/simtile_pkg.sv
 RTL_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 
-export PLATFORM_DIR THREADS RTL_FILES PYTHON_EXE
+export PLATFORM_DIR THREADS RTL_FILES PYTHON_EXE GRADE
 export STAGE_DIR := $(OUT)
 export REPORT_DIR := $(OUT)/reports
 export LIB_DIR := $(OUT)/lib
@@ -291,17 +298,17 @@ OWN_CHECKS := check-floorplan check-floorplan-bad xcheck xcheck-bad scan-shift s
   check-vt-share check-vt-share-bad check-outline check-outline-bad check-clock-tree check-clock-tree-bad \
   bank-paths bank-paths-bad
 signoff: $(HANDOFF)
-	signoff run signoff/simtile.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & command=$$!; \
+	signoff run signoff/$(GRADE).toml -j $(THREADS) $(SIGNOFF_ARGS) > $(OUT)/signoff.log 2>&1 & command=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check THREADS=2 > $(OUT)/logs/own_$$check.log 2>&1; then \
 	    echo "PASS  $$check"; \
 	  else \
 	    echo "FAIL  $$check, see $(OUT)/logs/own_$$check.log"; \
 	  fi; \
-	done > $(BUILD)/own_checks.txt; \
+	done > $(OUT)/own_checks.txt; \
 	wait $$command; status=$$?; \
-	cat $(BUILD)/signoff.log $(BUILD)/own_checks.txt; \
-	if grep -q "^FAIL" $(BUILD)/own_checks.txt; then status=1; fi; \
+	cat $(OUT)/signoff.log $(OUT)/own_checks.txt; \
+	if grep -q "^FAIL" $(OUT)/own_checks.txt; then status=1; fi; \
 	exit $$status
 
 # bump sites, as signoff/simtile.toml lists them under [power]

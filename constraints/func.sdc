@@ -1,7 +1,15 @@
 source /opt/signoff/sdc.tcl
 
 # clock
-set clock_period 1176
+# the period of the speed grade: GRADE names the sign-off configuration,
+# from the flow's environment or the configuration's mode variables, and is
+# the 850 MHz grade where it is not given
+if {[info exists ::env(GRADE)]} {
+  set grade $::env(GRADE)
+} else {
+  set grade simtile
+}
+set clock_period [dict get {simtile 1176 simtile_1ghz 1000} $grade]
 create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

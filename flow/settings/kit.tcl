@@ -1,3 +1,14 @@
+# speed grade: the name of its sign-off configuration (signoff/GRADE.toml),
+# the 850 MHz grade where the environment gives none
+if {[info exists ::env(GRADE)]} {
+  set grade $::env(GRADE)
+} else {
+  set grade simtile
+}
+if {$grade ni {simtile simtile_1ghz}} {
+  error "unknown speed grade $grade"
+}
+
 set platform_dir $::env(PLATFORM_DIR)
 set liberty_dir $::env(LIB_DIR)
 

@@ -1,5 +1,6 @@
 set top simtile
-set clock_period_ps 1176
+# the functional period of the grade, as constraints/func.sdc gives it
+set clock_period_ps [dict get {simtile 1176 simtile_1ghz 1000} $grade]
 
 # flops and tie cells come from the first flavor
 set flop_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
