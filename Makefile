@@ -31,7 +31,8 @@ export LIB_DIR := $(OUT)/lib
 .PHONY: all synth floorplan pdn swap global_place place scan cts global_route detail_route eco finish gds handoff ci-place libs \
         check-floorplan check-floorplan-bad power-sources xcheck xcheck-bad scan-shift scan-shift-bad \
         check-vt-share check-outline check-clock-tree bank-paths \
-        check-vt-share-bad check-outline-bad check-clock-tree-bad bank-paths-bad hold-estimate-error signoff clean FORCE
+        check-vt-share-bad check-outline-bad check-clock-tree-bad bank-paths-bad check-site check-site-bad \
+        failing-classes hold-estimate-error signoff clean FORCE
 
 all: place
 
@@ -247,10 +248,48 @@ check-clock-tree: $(CLOCK_TREE_DB) $(CLOCK_TREE_SPEF)
 	CHECKED_DB=$(CLOCK_TREE_DB) SPEF_FILE=$(CLOCK_TREE_SPEF) $(OPENROAD) -no_init -threads $(THREADS) -exit \
 	  scripts/check_clock_tree.tcl 2>&1 | tee $(OUT)/logs/check_clock_tree.log
 
+# failing setup endpoints at SS by path class and unit, on any stage database (FAILING_DB); the
+# clock is ideal before the tree (CLOCK_TREE_BUILT=0)
+FAILING_DB ?= $(OUT)/8_cts.odb
+CLOCK_TREE_BUILT ?= 1
+failing-classes: $(FAILING_DB)
+	@mkdir -p $(REPORT_DIR) $(OUT)/logs
+	CHECKED_DB=$< CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) FAILING_FILE=$(REPORT_DIR)/$(basename $(notdir $<))_failing.txt \
+	  $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/report_failing.tcl 2>&1 | tee $(OUT)/logs/failing_classes.log
+	$(PYTHON_EXE) scripts/failing_classes.py $(REPORT_DIR)/$(basename $(notdir $<))_failing.txt \
+	  | tee $(REPORT_DIR)/$(basename $(notdir $<))_failing_classes.txt
+
 # the table of bank read paths, written to $(REPORT_DIR)/bank_paths.txt
 bank-paths: $(FINAL_DB) $(FINAL_SPEF)
 	CHECKED_DB=$(FINAL_DB) SPEF_FILE=$(FINAL_SPEF) $(OPENROAD) -no_init -threads $(THREADS) -exit \
 	  scripts/report_bank_paths.tcl 2>&1 | tee $(OUT)/logs/bank_paths.log
+
+# whether the grade drops into the site of release 1.0: die, pins and bump sites against release 1.0's
+# abstract and configuration, and the mean register insertion within the window that the link
+# partners' hold at FF allows (release 1.0: run r07). The clock tree script's result lines are read
+# whatever its own verdict, which check-clock-tree gives.
+SITE_REFERENCE := handoff/$(DESIGN).lef
+SITE_INSERTION := SS=332.4,FF=200.6
+SITE_WINDOW := -40 10
+SITE_LEF ?= $(HANDOFF_DIR)/$(DESIGN).lef
+SITE_CLOCK ?= $(REPORT_DIR)/clock_tree.txt
+SITE_ARGS = $(SITE_REFERENCE) $(SITE_LEF) signoff/simtile.toml signoff/$(GRADE).toml $(SITE_CLOCK) $(SITE_INSERTION) \
+  $(SITE_WINDOW)
+
+$(REPORT_DIR)/clock_tree.txt: $(CLOCK_TREE_DB) $(CLOCK_TREE_SPEF) scripts/check_clock_tree.tcl scripts/check_common.tcl \
+                              $(POST_PLACE)
+	@mkdir -p $(@D)
+	-CHECKED_DB=$(CLOCK_TREE_DB) SPEF_FILE=$(CLOCK_TREE_SPEF) $(OPENROAD) -no_init -threads $(THREADS) -exit \
+	  scripts/check_clock_tree.tcl > $@.part 2>&1
+	mv $@.part $@
+
+check-site: $(SITE_LEF) $(SITE_CLOCK) $(SITE_REFERENCE)
+	@mkdir -p $(OUT)/logs
+	$(PYTHON_EXE) scripts/check_site.py $(SITE_ARGS) 2>&1 | tee $(OUT)/logs/check_site.log
+
+check-site-bad: $(SITE_LEF) $(SITE_CLOCK) $(SITE_REFERENCE)
+	@mkdir -p $(OUT)/logs
+	WORK_DIR=$(OUT)/site_bad tests/cases/site_bad.sh $(SITE_ARGS) 2>&1 | tee $(OUT)/logs/site_bad.log
 
 # each check must reject a bad database made from a good one
 check-vt-share-bad: $(OUT)/6_place.odb
@@ -296,7 +335,7 @@ bank-paths-bad: $(OUT)/8_cts.odb
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 OWN_CHECKS := check-floorplan check-floorplan-bad xcheck xcheck-bad scan-shift scan-shift-bad \
   check-vt-share check-vt-share-bad check-outline check-outline-bad check-clock-tree check-clock-tree-bad \
-  bank-paths bank-paths-bad
+  bank-paths bank-paths-bad check-site check-site-bad
 signoff: $(HANDOFF)
 	signoff run signoff/$(GRADE).toml -j $(THREADS) $(SIGNOFF_ARGS) > $(OUT)/signoff.log 2>&1 & command=$$!; \
 	for check in $(OWN_CHECKS); do \

@@ -27,9 +27,12 @@ foreach corner $corners {
   if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} {
     incr misses
   }
+  if {$eco_setup_margin ne {} && [sta::worst_slack_scene [sta::find_scene $corner] max] < 0} {
+    incr misses
+  }
 }
 if {!$misses} {
-  puts "10_eco: no hold, slew or capacitance miss, the routed database passes unchanged"
+  puts "10_eco: no setup, hold, slew or capacitance miss, the routed database passes unchanged"
   write_db $out/10_eco.odb
   exit
 }
@@ -43,6 +46,9 @@ foreach inst [$block getInsts] {
 # repair on the extracted wires, then legalize with the untouched cells held
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $max_utilization
+if {$eco_setup_margin ne {}} {
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 
 # hold buffers can drive slow edges into long scan enable branches. A net
