@@ -252,7 +252,7 @@ check-clock-tree: $(CLOCK_TREE_DB) $(CLOCK_TREE_SPEF)
 # clock is ideal before the tree (CLOCK_TREE_BUILT=0)
 FAILING_DB ?= $(OUT)/8_cts.odb
 CLOCK_TREE_BUILT ?= 1
-failing-classes: $(FAILING_DB)
+failing-classes: $(FAILING_DB) | $(LIBS)
 	@mkdir -p $(REPORT_DIR) $(OUT)/logs
 	CHECKED_DB=$< CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) FAILING_FILE=$(REPORT_DIR)/$(basename $(notdir $<))_failing.txt \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/report_failing.tcl 2>&1 | tee $(OUT)/logs/failing_classes.log

@@ -5,7 +5,8 @@ Chuxiong-SimTile design review
 The tile as specified settles all the cases below. Each row is a fault that was shown by working a
 concrete case through the tile's plan, with the change now in the specification and the testbench
 run or flow run that covers it. Rows R1 to R9 came from the review of the first plan, and rows R10
-to R13 from a second review of the plan after those fixes.
+to R13 from a second review of the plan after those fixes. Rows R14 to R18 came from the review
+of release 1.0 for the 1 GHz grade of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +128,57 @@ to R13 from a second review of the plan after those fixes.
      - NaN and infinite values are left out of the row amax, and a row whose 32 values are all NaN
        or infinite keeps its history entry unchanged.
      - special (special values, one NaN slice followed by finite slices on the same rows)
+
+   * - R14
+     - With a second grade, the 850 MHz configuration's ``[[rebuilt]]`` patterns
+       (``handoff/simtile_*.lib``, ``handoff/simtile_*.sdc``) would also match the grade's views if
+       they were kept beside release 1.0's, and its rebuilt check would fail on four committed files
+       against two built.
+     - medium
+     - Each grade keeps its views in a folder of its own (handoff/ for 850 MHz, handoff/1ghz/ for
+       1 GHz), and signoff/simtile_1ghz.toml has its own ``[[rebuilt]]`` entries.
+     - ``rebuilt`` in the release runs of both grades (runs r08 and r09)
+   * - R15
+     - Taking the period by grade in the constraints and synthesis settings changes the input hash of
+       every 850 MHz stage, so that grade is rebuilt, and a rebuild that differs would leave the
+       release 1.0 record, views and integration figures without a database behind them.
+     - medium
+     - The 850 MHz grade was rebuilt from synthesis at the thread count of r07 and counts as unchanged
+       only if its sign-off passes, its record equals runs/signoff.csv and ``rebuilt`` passes against
+       the committed views without copying them.
+     - run r08: SIGNOFF PASS, record unchanged, views byte-identical
+   * - R16
+     - The clock is part of the site. A chip balanced to release 1.0 sees a register mean of 332.4 ps
+       at SS and 200.6 ps at FF. A grade whose insertion at FF is more than about 40 ps shorter or
+       10 ps longer breaks hold at a link partner (43.5 ps of margin on ``res_data``, 11.4 ps on
+       ``res_ready``), though every check of the tile alone passes.
+     - high
+     - The grade keeps release 1.0's tree construction, and ``make check-site`` holds its mean
+       insertion within -40 to +10 ps of release 1.0's at SS and FF beside the pin comparison.
+     - ``make check-site`` and its bad input (an FF mean 45 ps short), run r09: -9.6 ps at SS,
+       -6.8 ps at FF
+   * - R17
+     - At 1 GHz ``res_ready`` has 1000 - 530 - 35 = 435 ps inside the tile, and its path through the
+       result FIFO's load term into the fill code and the enables of its clock gates, whose clocks
+       run ahead of the register mean, used about 482 ps at 850 MHz (about -47 ps). Registering the
+       port would change the handshake.
+     - high
+     - The handshake and the RTL stay. Placement and clock-tree repair, which time the ports against
+       the built tree, swap and size that path (-66.0 ps once the tree is built in run t1, +19.1 ps
+       after the tree's repair).
+     - run r09: setup from ``res_ready`` +55.4 ps at SS on the routed database; sign-off slack and
+       the backpressure run of the bench
+   * - R18
+     - VSS is fed at 12 bump sites against VDD's 16 and read 1.81% at 850 MHz. With about 18% more
+       power at 1 GHz it would read about 2.1%, over the 2% limit, and no further VSS site fits on
+       the 50 um pitch inside the die. Sign-off's power and drop also count the macros twice (their
+       Liberty power and the specification's figures).
+     - high
+     - The bump sites and M9 stay. The 1 GHz grade's M8 straps stand twice as dense (6.25 um pitch).
+       The integration notes give the macro power on each basis and the tile's power on each alone,
+       and say that the drop counts both.
+     - sign-off ir of run r09: 1.24% on VDD, 1.47% on VSS; ``make check-site`` (bump sites and M9
+       straps equal release 1.0's)
 
 Other cases were worked and held. No two reads of one cycle fall in one bank at 1 x 2, 2 x 2 or 2 x
 4, and no bank is read and written within one slice. The four-cycle read path fits the period with

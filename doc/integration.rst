@@ -602,12 +602,41 @@ TT, with the activity of every pin (signoff power, run r07). It does not count g
      - 5.33 mW
    * - combinational cells
      - 4.65 mW
-   * - macros (estimate)
-     - 77.01 mW
-   * - tile
+   * - macros, by the fakeram Liberty (estimate)
+     - 48.41 mW
+   * - macros, by the specification's figures (estimate)
+     - 28.60 mW
+   * - sign-off's total, both macro parts added
      - 90.98 mW
-   * - 64 tiles
+   * - 64 tiles, sign-off's total
      - 5.82 W
+
+Sign-off's power check adds the specification's figures for the macros (``power.macro_mw``: 1.5 mW
+for each of the 18 macros of 256x64 or 256x128 and 0.8 mW for each of the two of 128x64, 28.6 mW in
+all) to the 48.41 mW that the fakeram Liberty gives the same 20 macros (the sum of their rows in
+sign-off's instance power list). Both parts estimate the same macros, so the total of 90.98 mW
+counts them twice. The standard cells draw 13.97 mW (clock network, flip-flops and combinational
+cells). The tile's power on one basis at a time, run r07 at TT and 1.176 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Basis for the macros
+     - Macros
+     - Tile
+     - 64 tiles
+   * - fakeram Liberty (internal and leakage power of its tables, with the workload's activity)
+     - 48.41 mW
+     - 62.38 mW
+     - 3.99 W
+   * - the specification's figures (a fixed figure per macro, independent of activity)
+     - 28.60 mW
+     - 42.57 mW
+     - 2.72 W
+
+The static drop above comes from sign-off's IR analysis, which takes the same power and so counts
+the macros twice as well. Its figures are pessimistic by the current of one of the two parts. The
+drop on one basis alone has not been computed.
 
 
 Keep-outs, halos and routing blockages
@@ -636,9 +665,9 @@ estimate:
   read paths below,
 - the SRAM clock window, which was set to meet the macros' hold requirement of 50 ps, the same at
   every corner in the typical views,
-- the power of the 20 macros, 77.0 mW of the 91.0 mW at TT, which is what their Liberty and the
-  specification's figures of 1.5 mW for each 256x64 or 256x128 and 0.8 mW for each 128x64 give,
-- the static drop, which follows from that power.
+- the power of the 20 macros, 48.41 mW by their Liberty or 28.60 mW by the specification's
+  figures at TT (see power: sign-off's 91.0 mW adds both),
+- the static drop, which follows from that power and counts both parts.
 
 The fakeram macros have no layout in the kit, so the GDS holds them as empty cells. The chip's DRC
 and LVS see only their abstracts.
@@ -683,3 +712,213 @@ stage. Stages 2 and 3 rest on the typical-only SRAM models.
 
 Each stage cell gives the worst setup slack and then the routed length. The worst stage of any bank
 is stage 1 of bank 8 (+580.6 ps), and the longest read is that of bank 8 (176.7 um).
+
+
+The 1 GHz grade
+===============
+
+Release 1.1 adds a second speed grade of the same RTL, ``simtile_1ghz``, at a functional period of
+1.000 ns. It is built with ``make gds GRADE=simtile_1ghz`` into build/simtile_1ghz/ and signed off
+with signoff/simtile_1ghz.toml, and its views are kept in handoff/1ghz/ (the same five files as
+handoff/). Its figures come from run r09, signed off. Everything in the sections above holds for
+the grade except what this section gives. The outline, the pins (name, layer, position), the M9
+straps and the bump sites are those of release 1.0, and ``make check-site GRADE=simtile_1ghz``
+compares the grade's abstract with handoff/simtile.lef and its bump sites with release 1.0's. The
+grade differs below M9 only: its M8 straps stand at a 6.25 um pitch in place of 12.5 um.
+
+The throughput in cycles is unchanged: a slice takes 16,384 cycles at the two built units, 16.4 us at
+1 GHz against 19.3 us at 850 MHz. The shift mode is unchanged (10 ns).
+
+Period and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - External delay
+     - Budget inside the tile
+   * - ``func`` (1.000 ns)
+     - all inputs
+     - 530 ps
+     - 435 ps
+   * - ``func`` (1.000 ns)
+     - all outputs
+     - 470 ps
+     - 495 ps
+
+Port slack in ``func``, worst over each group, from the routed database and its extraction, one
+corner a session (scripts/report_port_slack.tcl, with the flow's constraints). The release 1.0
+columns are from the same script on the routed database of run r08, which is that of run r07; they
+differ from the port timing table above by up to 5 ps, because that table was timed with the
+hand-off constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS, 1 GHz (850 MHz)
+     - Hold at SS, 1 GHz (850 MHz)
+     - Setup at FF, 1 GHz (850 MHz)
+     - Hold at FF, 1 GHz (850 MHz)
+   * - ``ld_valid``, ``ld_first``, ``ld_data``
+     - +118.3 (+322.1)
+     - +50.6 (+57.4)
+     - +268.2 (+465.0)
+     - +15.5 (+15.9)
+   * - ``res_ready``
+     - +55.4 (+124.1)
+     - +59.5 (+50.3)
+     - +225.5 (+366.5)
+     - +19.7 (+12.3)
+   * - ``rst_n`` (maximum delay)
+     - +112.3 (+247.0)
+     - \-
+     - +250.5 (+412.7)
+     - \-
+   * - ``scan_in``
+     - +205.3 (+351.2)
+     - +18.5 (+36.6)
+     - +317.2 (+488.9)
+     - +16.0 (+8.8)
+   * - ``ld_ready``
+     - +120.6 (+416.3)
+     - +162.3 (+160.5)
+     - +300.0 (+534.1)
+     - +72.3 (+80.8)
+   * - ``res_valid``, ``res_first``, ``res_data``
+     - +164.2 (+333.0)
+     - +106.7 (+91.1)
+     - +310.0 (+475.5)
+     - +46.5 (+42.6)
+   * - ``scan_out``
+     - +273.7 (+465.5)
+     - +141.7 (+108.2)
+     - +382.1 (+562.5)
+     - +62.5 (+54.9)
+
+``res_ready`` stays the tightest input. Its path to the result FIFO and the enables of its clock
+gates is the same logic as at 850 MHz, in faster cells. The handshake is unchanged.
+
+Clock
+-----
+
+The grade's tree is built as in release 1.0. The figures count from the ``clk`` pin on the routed
+database of run r09 (``make check-clock-tree``), against release 1.0's (run r07):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS, 1 GHz (release 1.0)
+     - FF, 1 GHz (release 1.0)
+     - Source
+   * - register insertion delay, least, mean, most
+     - 285.2, 322.8, 366.8 ps (291.7, 332.4, 363.0)
+     - 167.8, 193.8, 222.4 ps (177.5, 200.6, 220.2)
+     - run r09
+   * - register skew
+     - 81.6 ps (71.3)
+     - 54.6 ps (42.7)
+     - run r09
+   * - port registers (101 behind inputs, 66 before outputs), from the register mean
+     - -20.5 to +27.3 ps (-19.4 to +14.4)
+     - -9.8 to +22.8 ps (-14.9 to +15.6)
+     - run r09
+   * - SRAM clock pins (20), from the register mean
+     - -60.7 to -6.6 ps (-47.1 to -8.6)
+     - -31.6 to +0.8 ps (-24.9 to -3.7)
+     - run r09
+   * - worst clock-pin slew
+     - 54.6 ps (48.1)
+     - 44.5 ps (37.8)
+     - run r09
+
+The mean register insertion is 9.6 ps shorter than release 1.0's at SS and 6.8 ps shorter at FF,
+inside the window of 40 ps shorter to 10 ps longer that the link partners' hold at FF allows
+(43.5 ps of margin on ``res_data`` and 11.4 ps on ``res_ready`` in release 1.0). A chip whose
+tree is balanced to release 1.0 therefore takes the grade without balancing its tree again.
+Release 1.0's figures of 332.4 ps at SS and 200.6 ps at FF remain the ones to balance to.
+
+One SRAM clock pin, that of bank 2 of the north-east quadrant, arrives 60.7 ps ahead of the
+register mean at SS, 0.7 ps beyond the clock plan's window of 60 ps ahead to 10 ps behind, so
+``make check-clock-tree`` fails for the grade. Sign-off's setup and hold checks of that bank's
+paths pass at every corner. The item is open (see the README).
+
+Power and drop
+--------------
+
+Power is from the workload run of the testbench on the final netlist of run r09 in ``func`` at
+1.000 ns and TT (signoff power). For the drop, sign-off takes the specification's macro figures
+scaled by 1000/850 (1.77 mW for each 256x64 or 256x128, 0.95 mW for each 128x64, 33.76 mW for the
+20 macros), and adds them to the macros' Liberty power, as at 850 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power at TT, run r09 (1 GHz)
+     - Run r07 (850 MHz)
+   * - standard cells
+     - 16.43 mW
+     - 13.97 mW
+   * - macros, by the fakeram Liberty (estimate)
+     - 56.48 mW
+     - 48.41 mW
+   * - macros, by the specification's figures (estimate)
+     - 33.76 mW
+     - 28.60 mW
+   * - tile, macros by the Liberty
+     - 72.91 mW
+     - 62.38 mW
+   * - tile, macros by the specification's figures
+     - 50.19 mW
+     - 42.57 mW
+   * - sign-off's total, both macro parts added
+     - 106.67 mW
+     - 90.98 mW
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r09 (1 GHz)
+     - Run r07 (850 MHz)
+   * - static drop on ``VDD``
+     - 1.24% (8.68 mV)
+     - 1.35% (9.42 mV)
+   * - static drop on ``VSS``
+     - 1.47% (10.3 mV)
+     - 1.81% (12.7 mV)
+
+The drop is lower than at 850 MHz despite about 17% more power, because the M8 straps of the grade
+stand twice as dense. Like release 1.0's, the figures count both macro parts.
+
+Bank read paths
+---------------
+
+``make bank-paths GRADE=simtile_1ghz`` on the routed database of run r09 shows all sixteen banks
+at four cycles, against the limit of five, with positive slack at every stage at 1.000 ns. The
+worst stage is stage 3 of bank 8 (+433.6 ps), and the longest read that of bank 8 (172.3 um).
+
+.. csv-table:: Bank read paths of the 1 GHz grade, run r09 (slack in ps, length in um)
+   :header: "Bank", "Quadrant", "Stages", "Read length", "Stage 1", "Stage 2", "Stage 3", "Stage 4", "Worst slack"
+
+   0, nw, 4, 69.1, +467.4 / 160.7, +570.2 / 101.4, +547.1 / 69.1, +643.4 / 66.9, +467.4
+   1, nw, 4, 67.3, +467.4 / 160.7, +604.6 / 101.4, +518.9 / 67.3, +643.4 / 66.9, +467.4
+   2, nw, 4, 26.1, +467.4 / 160.7, +677.8 / 35.9, +645.5 / 26.1, +643.4 / 66.9, +467.4
+   3, nw, 4, 29.0, +467.4 / 160.7, +678.9 / 18.3, +647.8 / 29.0, +643.4 / 66.9, +467.4
+   4, ne, 4, 41.8, +503.8 / 126.1, +689.0 / 7.2, +569.5 / 40.6, +719.4 / 42.6, +503.8
+   5, ne, 4, 41.7, +503.8 / 126.1, +688.2 / 7.1, +568.2 / 41.7, +719.4 / 42.6, +503.8
+   6, ne, 4, 75.3, +503.8 / 126.1, +579.4 / 78.3, +629.5 / 74.2, +719.4 / 42.6, +503.8
+   7, ne, 4, 84.7, +503.8 / 126.1, +604.2 / 78.3, +607.4 / 84.7, +719.4 / 42.6, +503.8
+   8, sw, 4, 172.3, +476.9 / 134.2, +609.3 / 72.2, +433.6 / 160.9, +628.7 / 80.2, +433.6
+   9, sw, 4, 170.5, +473.9 / 134.3, +617.1 / 72.2, +439.2 / 159.1, +628.7 / 80.2, +439.2
+   10, sw, 4, 118.3, +497.1 / 121.2, +614.7 / 42.8, +509.9 / 112.1, +628.7 / 80.2, +497.1
+   11, sw, 4, 120.9, +485.7 / 135.2, +618.9 / 42.8, +503.2 / 115.2, +628.7 / 80.2, +485.7
+   12, se, 4, 91.5, +546.4 / 79.8, +615.1 / 32.3, +484.1 / 88.4, +636.0 / 85.7, +484.1
+   13, se, 4, 93.7, +546.4 / 79.8, +616.8 / 32.3, +479.8 / 86.7, +636.0 / 85.7, +479.8
+   14, se, 4, 135.0, +533.7 / 120.3, +616.9 / 66.7, +501.1 / 120.4, +636.0 / 85.7, +501.1
+   15, se, 4, 145.8, +530.1 / 123.8, +615.2 / 66.7, +490.9 / 135.3, +636.0 / 85.7, +490.9

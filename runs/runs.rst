@@ -136,5 +136,63 @@ clock tree exists. Hold is on ideal clocks. Area is the standard-cell area witho
      - 55,280
      - 7,720
 
+   * - t1 (1 GHz, scripts of release 1.0, see r09_1ghz)
+     - 6d5b127
+     - 1 x 2
+     - global placement (ideal clock)
+     - -165.8
+     - -5,765
+     - not run
+     - not run
+     - not run
+     - not counted
+     - not counted
+   * - t1 (1 GHz)
+     - 6d5b127
+     - 1 x 2
+     - clock tree (propagated, SS and FF)
+     - +19.1
+     - 0
+     - +5.9 (FF)
+     - not run
+     - not run
+     - not counted
+     - not counted
+
+   * - r08_rebuild_850
+     - 85e98cd
+     - 1 x 2
+     - sign-off (extracted, SS; hold worst of SS, TT, FF), SIGNOFF PASS, equal to r07; --release 30 passed
+     - +43.9
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 55,280
+     - 7,720
+
+   * - r09_1ghz (1.000 ns)
+     - 85e98cd
+     - 1 x 2
+     - global route, after repair
+     - -5.2
+     - -5.7
+     - +2.3 (FF)
+     - 0
+     - not run
+     - not counted
+     - not counted
+   * - r09_1ghz (1.000 ns)
+     - 85e98cd
+     - 1 x 2
+     - sign-off (extracted, SS; hold worst of SS, TT, FF), SIGNOFF PASS with --release (30 passed)
+     - +29.3
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 56,339
+     - 7,810
+
 Cells and area at placement include 5,335 tap and end-cap cells and the buffers that repair added.
 The sign-off row counts placed cells without filler, as the sign-off placement check does.

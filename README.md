@@ -9,29 +9,47 @@ a two-level bank crossbar.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed database of run r07 (drawn by its finish stage): sixteen operand banks
+The picture is the routed database of run r07 (drawn by its finish stage; run r08 rebuilt it
+unchanged, and runs/routed_1ghz.png is that of the 1 GHz run r09): sixteen operand banks
 in back-to-back pairs along the north and south edges, the scale store in the west beside the load
 decoder, and the history, row state and column partials in the east beside the LSE unit. The
 crossbar's buses run on M6 and M7 down the centre channel.
 
 ## Status
 
-Release 1.0 is built from commit 0ffdcf3 and signed off; its figures, the layout picture and the
-integration notes come from run r07. Run r07 went through the whole flow from an empty build
-folder, and `make signoff THREADS=10 SIGNOFF_ARGS=--record`, run in a clean clone at commit
-0ffdcf3, gave SIGNOFF PASS with 28 checks passed, every own check passing and each own check's bad
-input rejected. `signoff run signoff/simtile.toml --release` on the same database then gave SIGNOFF
-PASS with 30 checks passed, the lock and the record included. signoff/pending is empty. The record
-of r07 (runs/r07_closure.rst) holds the causes and fixes, the trials and a before-and-after table
-against r05.
+Release 1.1 holds two speed grades of one RTL in one site: `simtile` at 850 MHz (1.176 ns) and
+`simtile_1ghz` at 1 GHz (1.000 ns). Both were built from empty build folders in clean clones of
+commit 85e98cd, side by side: `make signoff GRADE=simtile THREADS=8 SIGNOFF_ARGS=--record` (run
+r08) and `make signoff GRADE=simtile_1ghz THREADS=7 SIGNOFF_ARGS=--record` (run r09). The release
+commit is the one that adds this README; the commits after 85e98cd change no stage input, only the
+kept 1 GHz views, the records, the documents, CI and the Makefile's failing-classes rule.
 
-The sign-off figures below are those of r07. The stages through global route were built at commit
-7c1ad4b and the ECO stage at b77f92a; the later commits change only the hand-off SDC's order of
-lines, the Makefile and documents, and the clean clone's `make signoff` found every stage's inputs
-unchanged.
+- 850 MHz: run r08 reproduces run r07 of release 1.0. SIGNOFF PASS with 28 checks passed, the
+  record equal to runs/signoff.csv, `rebuilt` passing against the committed views without copying
+  them, and all sixteen own checks passing with each bad input rejected (runs/r08_rebuild_850.rst).
+  The figures, views and integration notes of release 1.0 therefore stand.
+- 1 GHz: run r09 gave 27 checks passed and `rebuilt` failed, since handoff/1ghz/ held no views yet;
+  `make handoff-copy GRADE=simtile_1ghz` then kept them. Setup +29.3 ps at SS, hold +1.2 ps at FF,
+  drop 1.24% on VDD and 1.47% on VSS. Fifteen of the sixteen own checks pass with every bad input
+  rejected. The grade's die, pins, M9 straps and bump sites equal release 1.0's, and its mean
+  register insertion is 9.6 ps (SS) and 6.8 ps (FF) shorter than release 1.0's, inside the window
+  that the link partners' hold allows (`make check-site`). The first run's failing classes, the
+  fixes and the final run are in runs/r09_1ghz.rst, and the grade's integration figures in
+  doc/integration.rst, section "The 1 GHz grade".
+- `signoff run signoff/simtile.toml --release` and `signoff run signoff/simtile_1ghz.toml
+  --release`, run side by side in the working tree of the release commit on the databases of r08 and r09: SIGNOFF
+  PASS for each grade with 30 checks passed (lock, record and rebuilt included).
 
-Open: the ECO stage's 6 ps hold margin left +4.4 ps at FF on an SRAM address input, and the top's
-flat timing can read hold inside a block 4 to 6 ps worse.
+Open:
+
+- 1 GHz: `make check-clock-tree` fails on one SRAM clock pin (bank 2 of the north-east quadrant)
+  that arrives 60.7 ps ahead of the register mean at SS, 0.7 ps beyond the clock plan's window of
+  60 ps ahead to 10 ps behind. Sign-off's setup and hold checks of that bank pass at every corner.
+  Closing it needs a new clock-tree stage (that SRAM's feed one buffer later).
+- 1 GHz: hold at FF is +1.2 ps after the ECO's 6 ps margin, and the top's flat timing can read hold
+  inside a block 4 to 6 ps worse. The same holds at 850 MHz with +4.4 ps.
+- Both grades: sign-off's power and drop count the macros twice (their Liberty power and the
+  specification's figures); doc/integration.rst gives the tile's power on each basis alone.
 
 ### RTL freeze
 
@@ -46,34 +64,36 @@ machines and dropped registers that only load a constant.
 
 ## Targets
 
-Figures from run r07 at sign-off (`make signoff`, commit 0ffdcf3), unless a check is named.
+Figures at sign-off (`make signoff`): the 850 MHz grade from run r07 (release 1.0, reproduced by
+run r08), the 1 GHz grade from run r09, unless a check is named. The limits are the same for both
+grades except the period.
 
-| Target | Limit | Measured | Source |
-| --- | --- | --- | --- |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +43.9 ps (func), TNS 0 | signoff slack |
-| hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +11.8 ps at SS, +10.9 ps at TT, +4.4 ps at FF | signoff slack |
-| port budgets and port-register skew | 5% of the period or 30 ps | 40.5 ps; budgets met | signoff clocks, sdc |
-| clock-pin slew at TT | 60 ps | 40.8 ps | signoff clocks |
-| slew, capacitance | Liberty and SDC | no miss | signoff electrical |
-| SLVT share | at most 35% of cells | 5.0% | make check-vt-share |
-| cells | about 48,000 (ceiling 96,000) | 49,949 at synthesis, 47,548 logic cells in the final netlist | flow/synth.tcl, signoff size |
-| outline | die at most 38,118 um2, aspect at most 1.5:1 | 205.200 x 185.760 um (38,118 um2), aspect 1.105:1; starting utilization 56.42% against 56% | signoff goals, make check-outline |
-| throughput | 8,192 cycles a slice at four units | 16,384 at two units (8,192 scaled) | signoff goals |
-| bank read latency | equal for all 16 banks, at most 5 cycles | 4 cycles at all 16 banks, worst stage slack +580.6 ps, longest read 176.7 um | make bank-paths |
-| running-maximum compare and select | one cycle | one cycle, RTL assertion on back-to-back logits | bench |
-| static IR drop | at most 2% per rail | 1.35% on VDD, 1.81% (12.7 mV) on VSS | signoff ir |
-| routing layers | signals on M1 to M7 | M2 to M7, no marker | signoff routing |
-| DRC, LVS | no class beyond a stock block's | pass | signoff drc, lvs |
-| equivalence | proved | final against synthesized: all proved; against the RTL: all 8,462 registers paired, 11 of 27,015 points on 20,000 random cycles | signoff equiv, rtl |
-| testbench, coverage | pass; 90% lines and branches | 6 of 6 runs pass; lines 99.9%, branches 98.8% | signoff bench, coverage |
-| mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 20 of 20 | signoff mutants |
-| scan shift through every chain | pass | 8 chains, 1,122 shifts | make scan-shift |
-| no unknown control output after reset (Icarus) | none | none in 630 cycles | make xcheck |
-| clock plan | insertion at most 400 ps, skew at most 100 ps, SRAM pins 60 ps ahead to 10 ps behind the mean | 363.0 ps, 71.3 ps at SS; every SRAM pin inside | make check-clock-tree |
-| hold buffers (figure only) | | 2,036 in the final netlist (8,761 in r05) | flow logs |
-| power at TT (figure only) | | 91.0 mW | signoff power |
+| Target | Limit | 850 MHz (r07, r08) | 1 GHz (r09) | Source |
+| --- | --- | --- | --- | --- |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +43.9 ps, TNS 0 | +29.3 ps, TNS 0 | signoff slack |
+| hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +4.4 ps at FF (worst) | +1.2 ps at FF (worst) | signoff slack |
+| port budgets and port-register skew | 5% of the period or 30 ps | budgets met | budgets met | signoff clocks, sdc |
+| slew, capacitance | Liberty and SDC | no miss | no miss | signoff electrical |
+| SLVT share | at most 35% of cells | 5.0% | 9.6% | make check-vt-share |
+| cells | about 48,000 (ceiling 96,000) | 49,949 at synthesis; 55,280 placed | 49,949 at synthesis; 56,339 placed | flow/synth.tcl, placed cells without filler and taps |
+| outline | die at most 38,118 um2, aspect at most 1.5:1 | 205.200 x 185.760 um, 1.105:1 | the same | signoff goals, make check-outline |
+| site | die, pins, bump sites of release 1.0; mean insertion -40 to +10 ps of 332.4 (SS), 200.6 ps (FF) | equal; +0.0, +0.0 ps | equal; -9.6, -6.8 ps | make check-site |
+| throughput | 8,192 cycles a slice at four units | 16,384 at two units (19.3 us) | 16,384 at two units (16.4 us) | signoff goals |
+| bank read latency | equal for all 16 banks, at most 5 cycles | 4 cycles, worst stage +580.6 ps | 4 cycles, worst stage +433.6 ps | make bank-paths |
+| running-maximum compare and select | one cycle | one cycle | one cycle (same RTL) | bench |
+| static IR drop | at most 2% per rail | 1.35% VDD, 1.81% VSS | 1.24% VDD, 1.47% VSS | signoff ir |
+| routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 | signoff routing |
+| DRC, LVS | no class beyond a stock block's | pass | pass | signoff drc, lvs |
+| equivalence | proved | pass | pass | signoff equiv, rtl |
+| testbench, coverage | pass; 90% lines and branches | pass | pass (bench at 1.0 ns) | signoff bench, coverage |
+| mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 20 of 20 | pass | signoff mutants |
+| scan shift through every chain | pass | 8 chains, 1,122 shifts | pass | make scan-shift |
+| no unknown control output after reset (Icarus) | none | none | none | make xcheck |
+| clock plan | insertion at most 400 ps, skew at most 100 ps, SRAM pins 60 ps ahead to 10 ps behind the mean | 363.0 ps, 71.3 ps; every SRAM pin inside | 366.8 ps, 81.6 ps; one SRAM pin 60.7 ps ahead (**miss**) | make check-clock-tree |
+| hold buffers (figure only) | | 2,036 | 2,168 | final netlist |
+| power at TT (figure only) | | 90.98 mW by sign-off (62.38 mW with the macros by Liberty, 42.57 mW by the specification's figures) | 106.67 mW by sign-off (72.91 mW, 50.19 mW) | signoff power, doc/integration.rst |
 
-Sign-off items that fail stand in signoff/pending with their figures.
+Sign-off items that fail stand in tb/pending with their figures; it is empty.
 
 ## Layout of the repository
 
@@ -81,13 +101,13 @@ Sign-off items that fail stand in signoff/pending with their figures.
 | --- | --- |
 | rtl/ | SystemVerilog RTL, one module per file, package `simtile_pkg` with `DOT_ROWS` and `DOT_COLS` |
 | models/ | behavioural models of the three fakeram macros (a write replaces the word) |
-| tb/ | reference model package and the self-checking testbench |
+| tb/ | reference model package, the self-checking testbench and the pending list (locked) |
 | constraints/ | SDC by mode (func, shift) |
 | flow/ | Yosys and OpenROAD scripts, one a stage, settings by stage in flow/settings/ |
 | scripts/ | the project's own checks, the exp2 table generator, the bump sites and the LEF pin order |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| signoff/ | sign-off configuration and locked limits of each grade (simtile, simtile_1ghz) |
 | doc/ | specification, interface, integration notes, design review |
-| handoff/ | the LEF abstract, Liberty at SS and FF, and the SDC of each mode, generated by `make handoff` |
+| handoff/ | the LEF abstract, Liberty at SS and FF, and the SDC of each mode, generated by `make handoff`; the 1 GHz grade's in handoff/1ghz/ |
 | runs/ | run table, run records and pictures |
 | tests/cases/ | bad inputs that each own check must reject |
 
@@ -103,11 +123,13 @@ Python module, GNU make and Python 3, and the ASAP7 platform of OpenROAD-flow-sc
 | Command | Effect |
 | --- | --- |
 | `bash .ci/run` | the test command: sign-off function groups, the flow through global placement, the early sign-off run, the floorplan, outline and four-state checks |
-| `make gds THREADS=8` | every stage into build/simtile/: synthesis, floorplan, power grid, scan-flop swap, placement, scan stitching, clock tree, global and detailed route, ECO, finish and GDS |
-| `make handoff` | into build/simtile/handoff/: the GDS, the final netlist with and without supplies, SPEF, the LEF abstract in port order, Liberty for SS and FF (one corner a session), and the SDC of each mode |
+| `make gds THREADS=8 [GRADE=simtile_1ghz]` | every stage into build/GRADE/ (build/simtile/ by default, the 850 MHz grade): synthesis, floorplan, power grid, scan-flop swap, placement, scan stitching, clock tree, global and detailed route, ECO, finish and GDS |
+| `make handoff [GRADE=...]` | into build/GRADE/handoff/: the GDS, the final netlist with and without supplies, SPEF, the LEF abstract in port order, Liberty for SS and FF (one corner a session), and the SDC of each mode |
 | `make handoff-copy` | copies the built LEF, Liberty and SDC into handoff/, which sign-off's `rebuilt` check holds equal to the views just built |
 | `make hold-estimate-error` | the placement and global-route estimates of hold and setup slack against the extracted wires, by endpoint class |
-| `make signoff THREADS=8` | all of the above, then `signoff run signoff/simtile.toml` in every mode and corner beside the own checks (summary in build/own_checks.txt) |
+| `make signoff THREADS=8 [GRADE=...]` | all of the above, then `signoff run signoff/GRADE.toml` in every mode and corner beside the own checks (summary in build/GRADE/own_checks.txt) |
+| `make check-site GRADE=simtile_1ghz` | the grade's LEF abstract against handoff/simtile.lef (die, pins, supply shapes), its bump sites against release 1.0's, and its mean register insertion against release 1.0's; `check-site-bad` must fail |
+| `make failing-classes FAILING_DB=... [CLOCK_TREE_BUILT=0]` | failing setup endpoints at SS of a stage database by path class and unit |
 | `make xcheck`, `scan-shift`, `check-vt-share`, `check-outline`, `check-clock-tree`, `bank-paths` | one own check; each has a `-bad` twin that must fail on its bad input |
 | `make power-sources` | prints the bump sites that signoff/simtile.toml lists |
 
