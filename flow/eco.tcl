@@ -21,8 +21,68 @@ foreach corner $corners {
 report_stage 10_eco_before
 report_corners 10_eco_before
 
+# SRAM clock pins against the clock plan's window on the extracted wires. A
+# pin clocked too far ahead of the register mean, within the guard, gets
+# buffers ahead of it, as many as its deficit at the worse corner takes; a pin
+# clocked too late is only reported, since no buffer makes it earlier.
+set sram_pins {}
+set register_sum {}
+foreach corner $corners {
+  dict set register_sum $corner 0.0
+}
+set register_count 0
+set macro_masters [::clock_arrival::macros]
+dict for {pin times} [dict get [::clock_arrival::latencies] clk] {
+  if {[[[$pin instance] cell] name] in $macro_masters} {
+    dict set sram_pins $pin $times
+    continue
+  }
+  incr register_count
+  foreach corner $corners {
+    dict set register_sum $corner [expr {[dict get $register_sum $corner] + [dict get $times $corner] * 1e12}]
+  }
+}
+lassign $eco_sram_window early late
+set report [open $reports/10_eco_srams.txt w]
+puts $report [format "register mean %s ps; window %+.0f to %+.0f ps, guard %.0f ps" \
+  [join [lmap corner $corners {format "%.1f at %s" [expr {[dict get $register_sum $corner] / $register_count}] $corner}] ", "] \
+  $early $late $eco_sram_guard]
+set sram_fixes 0
+set sram_plan {}
+foreach pin [lsort -command {apply {{a b} {string compare [sta::get_full_name $a] [sta::get_full_name $b]}}} \
+               [dict keys $sram_pins]] {
+  set count 0
+  set offsets {}
+  foreach corner $corners {
+    set offset [expr {[dict get $sram_pins $pin $corner] * 1e12 - [dict get $register_sum $corner] / $register_count}]
+    dict set offsets $corner $offset
+    set deficit [expr {$early + $eco_sram_guard - $offset}]
+    if {$deficit > 0} {
+      set count [expr {max($count, int(ceil($deficit / [dict get $eco_sram_buffer_delay $corner])))}]
+    }
+  }
+  set action "inside"
+  foreach corner $corners {
+    set predicted [expr {[dict get $offsets $corner] + $count * [dict get $eco_sram_buffer_delay $corner]}]
+    if {$predicted > $late - $eco_sram_guard} {
+      set action [format "late at %s (%+.1f ps predicted), left as it is" $corner $predicted]
+      set count 0
+    }
+  }
+  if {$count} {
+    lappend sram_plan [list $pin $count]
+    incr sram_fixes $count
+    set action [expr {$count == 1 ? "1 buffer ahead of the pin" : "$count buffers ahead of the pin"}]
+  }
+  puts $report [format "%s: %s, %s" [sta::get_full_name $pin] \
+    [join [lmap corner $corners {format "%+.1f ps at %s" [dict get $offsets $corner] $corner}] ", "] $action]
+}
+puts $report "$sram_fixes buffers to add"
+close $report
+puts [exec cat $reports/10_eco_srams.txt]
+
 # a database that misses nothing passes unchanged
-set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set misses [expr {$sram_fixes + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 foreach corner $corners {
   if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} {
     incr misses
@@ -43,8 +103,22 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# repair on the extracted wires, then legalize with the untouched cells held
+# repair on the extracted wires, then legalize with the untouched cells held.
+# The SRAM clock buffers go in first, beside the driver of the pin's net, so
+# that the hold repair times the macros' inputs on the later clock.
 global_route -start_incremental
+set added 0
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $sram_plan {
+  lassign $entry pin count
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [[[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst] getLocation] x y
+    incr added
+    insert_buffer -buffer_cell $eco_sram_buffer -load_pins [list $pin] \
+      -buffer_name eco_sram_clock_buffer_$added -net_name eco_sram_clock_$added \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $max_utilization
 if {$eco_setup_margin ne {}} {
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization

@@ -11,3 +11,16 @@ set eco_route_attempts 4
 # multiplier's operand select, which the estimate cannot settle, so its ECO
 # repairs setup as well, ahead of hold.
 set eco_setup_margin [dict get {simtile {} simtile_1ghz 0} $grade]
+
+# SRAM clock pins: the clock plan's window from the register mean (60 ps ahead
+# to 10 ps behind, set by the macros' 50 ps hold), the guard inside it below
+# which a pin gets buffers, and the buffer that delays an early pin, with what
+# one adds at each corner. The clock-tree stage hangs each pin on the placement
+# estimate and can leave one beyond its tolerance: run r09 routed the clock pin
+# of bank 2 of the north-east quadrant 60.7 ps ahead of the mean at SS. One
+# BUFx12 beside the pin added 22.5 ps at SS and 13.5 ps at FF on the clock-tree
+# database of run r11 (two pins, placement estimate).
+set eco_sram_window {-60.0 10.0}
+set eco_sram_guard 5.0
+set eco_sram_buffer BUFx12_ASAP7_75t_L
+set eco_sram_buffer_delay {SS 22.0 FF 13.0}
