@@ -20,18 +20,18 @@ simtile,wire_length_um,374338
 simtile_1ghz,bench_cycles,51970
 simtile_1ghz,bench_dot_units,2
 simtile_1ghz,bench_slice_cycles,16384
-simtile_1ghz,cell_area_um2,7809.53
+simtile_1ghz,cell_area_um2,7810.87
 simtile_1ghz,core_area_um2,36447.7
 simtile_1ghz,die_area_um2,38118
 simtile_1ghz,die_aspect,1.10465
 simtile_1ghz,excepted_endpoints,4
 simtile_1ghz,exceptions,6
-simtile_1ghz,hold_slack_ns,0.001202
+simtile_1ghz,hold_slack_ns,0.003668
 simtile_1ghz,max_delays_ns,11
 simtile_1ghz,period_ns,1
-simtile_1ghz,power_mw,106.674
-simtile_1ghz,setup_slack_ns,0.02928
+simtile_1ghz,power_mw,106.69
+simtile_1ghz,setup_slack_ns,0.028979
 simtile_1ghz,slice_cycles_at_four_units,8192
 simtile_1ghz,synth_cells,49929
 simtile_1ghz,timed_endpoints,37194
-simtile_1ghz,wire_length_um,377317
+simtile_1ghz,wire_length_um,377387
