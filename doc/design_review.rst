@@ -137,7 +137,7 @@ of release 1.0 for the 1 GHz grade of release 1.1.
      - medium
      - Each grade keeps its views in a folder of its own (handoff/ for 850 MHz, handoff/1ghz/ for
        1 GHz), and signoff/simtile_1ghz.toml has its own ``[[rebuilt]]`` entries.
-     - ``rebuilt`` in the release runs of both grades (runs r08 and r09)
+     - ``rebuilt`` in the release runs of both grades (runs r08 and r09, and again r10 and r11)
    * - R15
      - Taking the period by grade in the constraints and synthesis settings changes the input hash of
        every 850 MHz stage, so that grade is rebuilt, and a rebuild that differs would leave the
@@ -155,8 +155,8 @@ of release 1.0 for the 1 GHz grade of release 1.1.
      - high
      - The grade keeps release 1.0's tree construction, and ``make check-site`` holds its mean
        insertion within -40 to +10 ps of release 1.0's at SS and FF beside the pin comparison.
-     - ``make check-site`` and its bad input (an FF mean 45 ps short), run r09: -9.6 ps at SS,
-       -6.8 ps at FF
+     - ``make check-site`` and its bad input (an FF mean 45 ps short), run r11: -9.9 ps at SS,
+       -7.0 ps at FF (run r09: -9.6 and -6.8 ps)
    * - R17
      - At 1 GHz ``res_ready`` has 1000 - 530 - 35 = 435 ps inside the tile, and its path through the
        result FIFO's load term into the fill code and the enables of its clock gates, whose clocks
@@ -166,7 +166,7 @@ of release 1.0 for the 1 GHz grade of release 1.1.
      - The handshake and the RTL stay. Placement and clock-tree repair, which time the ports against
        the built tree, swap and size that path (-66.0 ps once the tree is built in run t1, +19.1 ps
        after the tree's repair).
-     - run r09: setup from ``res_ready`` +55.4 ps at SS on the routed database; sign-off slack and
+     - run r11: setup from ``res_ready`` +56.2 ps at SS on the routed database; sign-off slack and
        the backpressure run of the bench
    * - R18
      - VSS is fed at 12 bump sites against VDD's 16 and read 1.81% at 850 MHz. With about 18% more
@@ -177,8 +177,22 @@ of release 1.0 for the 1 GHz grade of release 1.1.
      - The bump sites and M9 stay. The 1 GHz grade's M8 straps stand twice as dense (6.25 um pitch).
        The integration notes give the macro power on each basis and the tile's power on each alone,
        and say that the drop counts both.
-     - sign-off ir of run r09: 1.24% on VDD, 1.47% on VSS; ``make check-site`` (bump sites and M9
-       straps equal release 1.0's)
+     - sign-off ir of run r11: 1.24% on VDD, 1.44% on VSS (run r09: 1.24%, 1.47%); ``make
+       check-site`` (bump sites and M9 straps equal release 1.0's)
+   * - R19
+     - The clock-tree stage hangs each SRAM clock pin on the placement estimate, 30 ps ahead of the
+       register mean at SS within 15 ps, and keeps the round with the fewest misses, so a pin can
+       leave the stage beyond its tolerance, and the extracted wires move it further. In run r09 of
+       the 1 GHz grade the clock pin of bank 2 of the north-east quadrant arrived 60.7 ps ahead at
+       SS, outside the clock plan's window of 60 ps ahead to 10 ps behind, while sign-off's setup
+       and hold of that bank passed.
+     - medium
+     - The ECO stage measures every SRAM clock pin on the extracted wires of detailed routing and
+       puts BUFx12 buffers ahead of a pin more than 55 ps ahead, before the hold repair. A pin
+       beyond the late edge is reported and left.
+     - ``make check-clock-tree`` on run r11: every SRAM clock pin inside the window (-41.8 to
+       -6.9 ps at SS, -23.5 to +0.6 ps at FF); run r10: no pin beyond 55 ps, the 850 MHz grade
+       unchanged
 
 Other cases were worked and held. No two reads of one cycle fall in one bank at 1 x 2, 2 x 2 or 2 x
 4, and no bank is read and written within one slice. The four-cycle read path fits the period with

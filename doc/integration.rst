@@ -720,7 +720,8 @@ The 1 GHz grade
 Release 1.1 adds a second speed grade of the same RTL, ``simtile_1ghz``, at a functional period of
 1.000 ns. It is built with ``make gds GRADE=simtile_1ghz`` into build/simtile_1ghz/ and signed off
 with signoff/simtile_1ghz.toml, and its views are kept in handoff/1ghz/ (the same five files as
-handoff/). Its figures come from run r09, signed off. Everything in the sections above holds for
+handoff/). Its figures come from run r11, signed off in release 1.1.1 (run r09 of release 1.1 left
+one SRAM clock pin outside the clock plan's window; see Clock). Everything in the sections above holds for
 the grade except what this section gives. The outline, the pins (name, layer, position), the M9
 straps and the bump sites are those of release 1.0, and ``make check-site GRADE=simtile_1ghz``
 compares the grade's abstract with handoff/simtile.lef and its bump sites with release 1.0's. The
@@ -748,7 +749,7 @@ Period and port budgets
      - 470 ps
      - 495 ps
 
-Port slack in ``func``, worst over each group, from the routed database and its extraction, one
+Port slack in ``func``, worst over each group, from the routed database of run r11 and its extraction, one
 corner a session (scripts/report_port_slack.tcl, with the flow's constraints). The release 1.0
 columns are from the same script on the routed database of run r08, which is that of run r07; they
 differ from the port timing table above by up to 5 ps, because that table was timed with the
@@ -763,40 +764,40 @@ hand-off constraints.
      - Setup at FF, 1 GHz (850 MHz)
      - Hold at FF, 1 GHz (850 MHz)
    * - ``ld_valid``, ``ld_first``, ``ld_data``
-     - +118.3 (+322.1)
-     - +50.6 (+57.4)
-     - +268.2 (+465.0)
-     - +15.5 (+15.9)
+     - +119.0 (+322.1)
+     - +50.4 (+57.4)
+     - +268.8 (+465.0)
+     - +15.4 (+15.9)
    * - ``res_ready``
-     - +55.4 (+124.1)
+     - +56.2 (+124.1)
      - +59.5 (+50.3)
-     - +225.5 (+366.5)
-     - +19.7 (+12.3)
+     - +226.0 (+366.5)
+     - +19.6 (+12.3)
    * - ``rst_n`` (maximum delay)
-     - +112.3 (+247.0)
+     - +112.7 (+247.0)
      - \-
-     - +250.5 (+412.7)
+     - +251.0 (+412.7)
      - \-
    * - ``scan_in``
-     - +205.3 (+351.2)
-     - +18.5 (+36.6)
-     - +317.2 (+488.9)
-     - +16.0 (+8.8)
+     - +206.1 (+351.2)
+     - +17.6 (+36.6)
+     - +317.3 (+488.9)
+     - +15.5 (+8.8)
    * - ``ld_ready``
-     - +120.6 (+416.3)
-     - +162.3 (+160.5)
-     - +300.0 (+534.1)
-     - +72.3 (+80.8)
+     - +120.3 (+416.3)
+     - +162.6 (+160.5)
+     - +299.6 (+534.1)
+     - +72.6 (+80.8)
    * - ``res_valid``, ``res_first``, ``res_data``
-     - +164.2 (+333.0)
-     - +106.7 (+91.1)
+     - +164.3 (+333.0)
+     - +106.9 (+91.1)
      - +310.0 (+475.5)
-     - +46.5 (+42.6)
+     - +47.3 (+42.6)
    * - ``scan_out``
-     - +273.7 (+465.5)
-     - +141.7 (+108.2)
-     - +382.1 (+562.5)
-     - +62.5 (+54.9)
+     - +272.9 (+465.5)
+     - +141.1 (+108.2)
+     - +381.5 (+562.5)
+     - +62.4 (+54.9)
 
 ``res_ready`` stays the tightest input. Its path to the result FIFO and the enables of its clock
 gates is the same logic as at 850 MHz, in faster cells. The handshake is unchanged.
@@ -804,8 +805,10 @@ gates is the same logic as at 850 MHz, in faster cells. The handshake is unchang
 Clock
 -----
 
-The grade's tree is built as in release 1.0. The figures count from the ``clk`` pin on the routed
-database of run r09 (``make check-clock-tree``), against release 1.0's (run r07):
+The grade's tree is built as in release 1.0, and the ECO stage then puts a BUFx12 ahead of each SRAM
+clock pin that the extracted wires place more than 55 ps ahead of the register mean (5 ps inside the
+clock plan's window; flow/settings/eco.tcl). The figures count from the ``clk`` pin on the routed
+database of run r11 (``make check-clock-tree``), against release 1.0's (run r07):
 
 .. list-table::
    :header-rows: 1
@@ -816,41 +819,44 @@ database of run r09 (``make check-clock-tree``), against release 1.0's (run r07)
      - FF, 1 GHz (release 1.0)
      - Source
    * - register insertion delay, least, mean, most
-     - 285.2, 322.8, 366.8 ps (291.7, 332.4, 363.0)
-     - 167.8, 193.8, 222.4 ps (177.5, 200.6, 220.2)
-     - run r09
+     - 284.7, 322.5, 367.0 ps (291.7, 332.4, 363.0)
+     - 167.2, 193.6, 222.0 ps (177.5, 200.6, 220.2)
+     - run r11
    * - register skew
-     - 81.6 ps (71.3)
-     - 54.6 ps (42.7)
-     - run r09
+     - 82.3 ps (71.3)
+     - 54.8 ps (42.7)
+     - run r11
    * - port registers (101 behind inputs, 66 before outputs), from the register mean
-     - -20.5 to +27.3 ps (-19.4 to +14.4)
-     - -9.8 to +22.8 ps (-14.9 to +15.6)
-     - run r09
+     - -20.0 to +27.0 ps (-19.4 to +14.4)
+     - -9.3 to +22.7 ps (-14.9 to +15.6)
+     - run r11
    * - SRAM clock pins (20), from the register mean
-     - -60.7 to -6.6 ps (-47.1 to -8.6)
-     - -31.6 to +0.8 ps (-24.9 to -3.7)
-     - run r09
+     - -41.8 to -6.9 ps (-47.1 to -8.6)
+     - -23.5 to +0.6 ps (-24.9 to -3.7)
+     - run r11
    * - worst clock-pin slew
-     - 54.6 ps (48.1)
-     - 44.5 ps (37.8)
-     - run r09
+     - 54.3 ps (48.1)
+     - 44.2 ps (37.8)
+     - run r11
 
-The mean register insertion is 9.6 ps shorter than release 1.0's at SS and 6.8 ps shorter at FF,
+The mean register insertion is 9.9 ps shorter than release 1.0's at SS and 7.0 ps shorter at FF,
 inside the window of 40 ps shorter to 10 ps longer that the link partners' hold at FF allows
 (43.5 ps of margin on ``res_data`` and 11.4 ps on ``res_ready`` in release 1.0). A chip whose
 tree is balanced to release 1.0 therefore takes the grade without balancing its tree again.
 Release 1.0's figures of 332.4 ps at SS and 200.6 ps at FF remain the ones to balance to.
 
-One SRAM clock pin, that of bank 2 of the north-east quadrant, arrives 60.7 ps ahead of the
-register mean at SS, 0.7 ps beyond the clock plan's window of 60 ps ahead to 10 ps behind, so
-``make check-clock-tree`` fails for the grade. Sign-off's setup and hold checks of that bank's
-paths pass at every corner. The item is open (see the README).
+In run r11 the ECO found two SRAM clock pins on the extracted wires of detailed routing more than
+55 ps ahead of the register mean at SS: bank 2 of the north-east quadrant (-59.0 ps at SS, -30.2 ps
+at FF) and bank 0 of the north-west quadrant (-56.0 ps, -29.4 ps). Each got one buffer, and the
+routed database puts them at -37.0 and -34.0 ps at SS and -17.1 and -16.3 ps at FF. Every SRAM
+clock pin now lies inside the clock plan's window of 60 ps ahead to 10 ps behind, and ``make
+check-clock-tree`` passes. In run r09 (release 1.1), without that step, the pin of bank 2 of the
+north-east quadrant arrived 60.7 ps ahead at SS and the check failed.
 
 Power and drop
 --------------
 
-Power is from the workload run of the testbench on the final netlist of run r09 in ``func`` at
+Power is from the workload run of the testbench on the final netlist of run r11 in ``func`` at
 1.000 ns and TT (signoff power). For the drop, sign-off takes the specification's macro figures
 scaled by 1000/850 (1.77 mW for each 256x64 or 256x128, 0.95 mW for each 128x64, 33.76 mW for the
 20 macros), and adds them to the macros' Liberty power, as at 850 MHz.
@@ -859,10 +865,10 @@ scaled by 1000/850 (1.77 mW for each 256x64 or 256x128, 0.95 mW for each 128x64,
    :header-rows: 1
 
    * - Part
-     - Power at TT, run r09 (1 GHz)
+     - Power at TT, run r11 (1 GHz)
      - Run r07 (850 MHz)
    * - standard cells
-     - 16.43 mW
+     - 16.45 mW
      - 13.97 mW
    * - macros, by the fakeram Liberty (estimate)
      - 56.48 mW
@@ -871,26 +877,26 @@ scaled by 1000/850 (1.77 mW for each 256x64 or 256x128, 0.95 mW for each 128x64,
      - 33.76 mW
      - 28.60 mW
    * - tile, macros by the Liberty
-     - 72.91 mW
+     - 72.93 mW
      - 62.38 mW
    * - tile, macros by the specification's figures
-     - 50.19 mW
+     - 50.21 mW
      - 42.57 mW
    * - sign-off's total, both macro parts added
-     - 106.67 mW
+     - 106.69 mW
      - 90.98 mW
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run r09 (1 GHz)
+     - Run r11 (1 GHz)
      - Run r07 (850 MHz)
    * - static drop on ``VDD``
      - 1.24% (8.68 mV)
      - 1.35% (9.42 mV)
    * - static drop on ``VSS``
-     - 1.47% (10.3 mV)
+     - 1.44% (10.1 mV)
      - 1.81% (12.7 mV)
 
 The drop is lower than at 850 MHz despite about 17% more power, because the M8 straps of the grade
@@ -899,26 +905,26 @@ stand twice as dense. Like release 1.0's, the figures count both macro parts.
 Bank read paths
 ---------------
 
-``make bank-paths GRADE=simtile_1ghz`` on the routed database of run r09 shows all sixteen banks
+``make bank-paths GRADE=simtile_1ghz`` on the routed database of run r11 shows all sixteen banks
 at four cycles, against the limit of five, with positive slack at every stage at 1.000 ns. The
-worst stage is stage 3 of bank 8 (+433.6 ps), and the longest read that of bank 8 (172.3 um).
+worst stage is stage 3 of bank 8 (+433.7 ps), and the longest read that of bank 8 (172.3 um).
 
-.. csv-table:: Bank read paths of the 1 GHz grade, run r09 (slack in ps, length in um)
+.. csv-table:: Bank read paths of the 1 GHz grade, run r11 (slack in ps, length in um)
    :header: "Bank", "Quadrant", "Stages", "Read length", "Stage 1", "Stage 2", "Stage 3", "Stage 4", "Worst slack"
 
-   0, nw, 4, 69.1, +467.4 / 160.7, +570.2 / 101.4, +547.1 / 69.1, +643.4 / 66.9, +467.4
-   1, nw, 4, 67.3, +467.4 / 160.7, +604.6 / 101.4, +518.9 / 67.3, +643.4 / 66.9, +467.4
-   2, nw, 4, 26.1, +467.4 / 160.7, +677.8 / 35.9, +645.5 / 26.1, +643.4 / 66.9, +467.4
-   3, nw, 4, 29.0, +467.4 / 160.7, +678.9 / 18.3, +647.8 / 29.0, +643.4 / 66.9, +467.4
-   4, ne, 4, 41.8, +503.8 / 126.1, +689.0 / 7.2, +569.5 / 40.6, +719.4 / 42.6, +503.8
-   5, ne, 4, 41.7, +503.8 / 126.1, +688.2 / 7.1, +568.2 / 41.7, +719.4 / 42.6, +503.8
-   6, ne, 4, 75.3, +503.8 / 126.1, +579.4 / 78.3, +629.5 / 74.2, +719.4 / 42.6, +503.8
-   7, ne, 4, 84.7, +503.8 / 126.1, +604.2 / 78.3, +607.4 / 84.7, +719.4 / 42.6, +503.8
-   8, sw, 4, 172.3, +476.9 / 134.2, +609.3 / 72.2, +433.6 / 160.9, +628.7 / 80.2, +433.6
-   9, sw, 4, 170.5, +473.9 / 134.3, +617.1 / 72.2, +439.2 / 159.1, +628.7 / 80.2, +439.2
-   10, sw, 4, 118.3, +497.1 / 121.2, +614.7 / 42.8, +509.9 / 112.1, +628.7 / 80.2, +497.1
-   11, sw, 4, 120.9, +485.7 / 135.2, +618.9 / 42.8, +503.2 / 115.2, +628.7 / 80.2, +485.7
-   12, se, 4, 91.5, +546.4 / 79.8, +615.1 / 32.3, +484.1 / 88.4, +636.0 / 85.7, +484.1
-   13, se, 4, 93.7, +546.4 / 79.8, +616.8 / 32.3, +479.8 / 86.7, +636.0 / 85.7, +479.8
-   14, se, 4, 135.0, +533.7 / 120.3, +616.9 / 66.7, +501.1 / 120.4, +636.0 / 85.7, +501.1
-   15, se, 4, 145.8, +530.1 / 123.8, +615.2 / 66.7, +490.9 / 135.3, +636.0 / 85.7, +490.9
+   0, nw, 4, 69.2, +466.0 / 161.0, +591.8 / 101.4, +524.1 / 69.2, +635.4 / 66.9, +466.0
+   1, nw, 4, 67.3, +466.0 / 161.0, +605.4 / 101.4, +519.2 / 67.3, +635.4 / 66.9, +466.0
+   2, nw, 4, 26.1, +466.0 / 161.0, +678.2 / 18.3, +645.8 / 26.1, +635.4 / 66.9, +466.0
+   3, nw, 4, 29.0, +466.0 / 161.0, +679.1 / 18.3, +648.0 / 29.0, +635.4 / 66.9, +466.0
+   4, ne, 4, 41.4, +503.2 / 126.4, +689.4 / 7.2, +570.5 / 40.1, +721.2 / 43.0, +503.2
+   5, ne, 4, 41.2, +503.2 / 126.4, +688.6 / 7.1, +569.3 / 41.2, +721.2 / 43.0, +503.2
+   6, ne, 4, 75.2, +503.2 / 126.4, +602.0 / 78.3, +604.8 / 74.1, +721.2 / 43.0, +503.2
+   7, ne, 4, 84.5, +503.2 / 126.4, +604.8 / 78.3, +607.4 / 84.5, +721.2 / 43.0, +503.2
+   8, sw, 4, 172.3, +477.4 / 133.5, +607.6 / 76.5, +433.7 / 160.9, +628.7 / 79.9, +433.7
+   9, sw, 4, 170.5, +474.3 / 133.4, +614.9 / 76.5, +439.7 / 159.1, +628.7 / 79.9, +439.7
+   10, sw, 4, 118.3, +497.4 / 318.1, +610.2 / 48.4, +510.6 / 112.1, +628.7 / 79.9, +497.4
+   11, sw, 4, 120.9, +486.3 / 134.5, +614.5 / 48.4, +503.8 / 115.2, +628.7 / 79.9, +486.3
+   12, se, 4, 92.3, +546.6 / 78.4, +614.5 / 32.3, +484.1 / 88.9, +636.3 / 85.6, +484.1
+   13, se, 4, 93.7, +546.4 / 303.5, +616.2 / 32.3, +479.8 / 87.2, +636.3 / 85.6, +479.8
+   14, se, 4, 134.9, +535.3 / 119.5, +616.4 / 66.7, +501.6 / 120.3, +636.3 / 85.6, +501.6
+   15, se, 4, 145.8, +531.2 / 123.1, +614.7 / 66.7, +491.4 / 135.3, +636.3 / 85.6, +491.4

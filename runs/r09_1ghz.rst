@@ -170,8 +170,9 @@ Own checks of the same ``make signoff``:
 beyond the clock plan's window of 60 ps ahead to 10 ps behind (31.6 ps ahead at FF, inside). Sign-off
 times that bank's address and read paths with positive slack (bank table, stage 2 of bank 6:
 +579.4 ps; hold is met at every corner), so the miss is of the project's clock plan, not of a
-timing check. It stays listed as open. The fix is to hang that SRAM's feed one buffer later on the
-ungated tree, which needs a new clock-tree stage.
+timing check. It was listed as open in release 1.1. The fix that closed it went into the ECO stage
+instead of the clock-tree stage, a buffer ahead of the pin on the routed database: see
+runs/r11_sram_clock_eco.rst (run r11, every SRAM clock pin inside the window).
 
 ``make check-site``:
 

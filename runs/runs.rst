@@ -193,6 +193,28 @@ clock tree exists. Hold is on ideal clocks. Area is the standard-cell area witho
      - 0
      - 56,339
      - 7,810
+   * - r10 (850 MHz, see r11_sram_clock_eco)
+     - 01c53e7, ECO on b2d50d8
+     - 1 x 2
+     - sign-off (extracted, SS; hold worst of SS, TT, FF), SIGNOFF PASS, equal to r07; --release 30 passed
+     - +43.9
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 55,280
+     - 7,720
+   * - r11_sram_clock_eco (1.000 ns)
+     - 01c53e7, ECO on b2d50d8
+     - 1 x 2
+     - sign-off (extracted, SS; hold worst of SS, TT, FF), every SRAM clock pin inside the window; SIGNOFF PASS with --release (30 passed)
+     - +29.0
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 56,353
+     - 7,811
 
 Cells and area at placement include 5,335 tap and end-cap cells and the buffers that repair added.
 The sign-off row counts placed cells without filler, as the sign-off placement check does.
