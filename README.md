@@ -27,7 +27,7 @@ then `make signoff GRADE=simtile THREADS=8 SIGNOFF_ARGS=--record` (run r10) and 
 GRADE=simtile_1ghz THREADS=7 SIGNOFF_ARGS=--record` (run r11) at commit b2d50d8. The stages up to
 detailed routing have the same inputs at both commits. The commits after b2d50d8 change no stage
 input, only the kept 1 GHz views, the records, the documents and CI. The record is in
-runs/r11_sram_clock_eco.rst.
+runs/r11_sram_clock_eco.rst, and tag v1.1.1 marks the release.
 
 - 850 MHz: run r10 reproduces runs r07 (release 1.0) and r08 (release 1.1). Its ECO found no SRAM
   pin to buffer. SIGNOFF PASS with 28 checks passed, the record equal to runs/signoff.csv, `rebuilt`
@@ -51,13 +51,18 @@ runs/r11_sram_clock_eco.rst.
 Open:
 
 - Both grades: hold at FF is +4.4 ps (850 MHz) and +3.7 ps (1 GHz) after the ECO's 6 ps margin,
-  and the top's flat timing can read hold inside a block 4 to 6 ps worse.
+  and the top's flat timing can read hold inside a block 4 to 6 ps worse. In sign-off's endpoint
+  lists, the endpoints under 6 ps at FF are, at 1 GHz, one in `func` (`wd_in[6]` of the column
+  partials' SRAM, +3.7 ps) and one in `shift`; at 850 MHz, four in `func` (two SRAM address
+  inputs of the north-east quadrant and two scan inputs, +4.4 to +5.9 ps) and four in `shift`.
+  The ECO repairs to its margin on the extraction of detailed routing, before its own routing,
+  and no stage repairs hold on the final extraction.
 - Both grades: sign-off's power and drop count the macros twice (their Liberty power and the
   specification's figures). doc/integration.rst gives the tile's power on each basis alone; the
   drop on either basis alone has not been computed, and lies below sign-off's figures, which carry
   the current of both parts.
 - 1 GHz: the detailed route of r11 did not repeat r09's exactly (+28.9 against +29.3 ps of setup
-  before the ECO), though every stage before it did. Runs r08 and r10 of the 850 MHz grade
+  before the ECO), though the figures of every stage before it equal r09's. Runs r08 and r10 of the 850 MHz grade
   repeated r07 exactly.
 
 ### RTL freeze
