@@ -3,15 +3,23 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN := simtile
-# speed grade: the sign-off configuration signoff/$(GRADE).toml and the build folder $(BUILD)/$(GRADE);
+# speed grade or ECO level: the sign-off configuration signoff/$(GRADE).toml and the build folder $(BUILD)/$(GRADE);
 # simtile is the 850 MHz grade, simtile_1ghz the 1 GHz grade
 GRADE ?= simtile
 GRADES := simtile simtile_1ghz
-ifeq ($(filter $(GRADE),$(GRADES)),)
-$(error GRADE is one of $(GRADES), not $(GRADE))
+# the ECO levels: the SRAM clock gates of eco1 on each grade's routed database.
+# LEVEL names the configuration and the build folder; GRADE, as the stage
+# scripts and constraints read it, stays the speed grade.
+ECO_LEVELS := simtile_eco1 simtile_1ghz_eco1
+LEVEL := $(GRADE)
+ifneq ($(filter $(LEVEL),$(ECO_LEVELS)),)
+ECO := eco1
+override GRADE := $(LEVEL:_eco1=)
+else ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is one of $(GRADES) $(ECO_LEVELS), not $(GRADE))
 endif
 BUILD ?= build
-OUT := $(BUILD)/$(GRADE)
+OUT := $(BUILD)/$(LEVEL)
 THREADS ?= 4
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -21,7 +29,13 @@ OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
 RTL_PACKAGE := rtl/simtile_pkg.sv
-RTL_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+RTL_SOURCES := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+# an ECO level synthesizes its patched copy of rtl/
+ifdef ECO
+RTL_FILES := $(addprefix $(OUT)/,$(RTL_SOURCES))
+else
+RTL_FILES := $(RTL_SOURCES)
+endif
 
 export PLATFORM_DIR THREADS RTL_FILES PYTHON_EXE GRADE
 export STAGE_DIR := $(OUT)
@@ -68,6 +82,11 @@ $(OUT)/1_synth.v: $(OUT)/hash/1_synth
 	$(YOSYS) -q -l $(OUT)/logs/1_synth.log -c flow/synth.tcl
 	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/synth_timing.tcl 2>&1 | tee $(OUT)/logs/1_synth_timing.log
 
+POST_PLACE := flow/corners.tcl $(COMMON) $(SDC)
+
+# stages from the floorplan to the ECO; an ECO level starts from its grade's
+# routed database instead
+ifndef ECO
 $(OUT)/hash/2_floorplan: $(OUT)/1_synth.v flow/floorplan.tcl flow/settings/floorplan.tcl $(COMMON) $(SDC) FORCE
 	$(hash_inputs)
 
@@ -104,8 +123,6 @@ $(OUT)/hash/7_scan: $(OUT)/6_place.odb flow/scan_stitch.tcl flow/settings/scan.t
 $(OUT)/7_scan.odb: $(OUT)/hash/7_scan
 	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/scan_stitch.tcl 2>&1 | tee $(OUT)/logs/7_scan.log
 
-POST_PLACE := flow/corners.tcl $(COMMON) $(SDC)
-
 $(OUT)/hash/8_cts: $(OUT)/7_scan.odb flow/cts.tcl flow/settings/cts.tcl flow/scan_reorder.tcl flow/settings/scan.tcl \
                    flow/settings/stitch.tcl $(POST_PLACE) FORCE
 	$(hash_inputs)
@@ -138,6 +155,10 @@ $(OUT)/hash/10_eco: $(OUT)/10_detail_route.odb $(OUT)/10_detail_route.spef flow/
 
 $(OUT)/10_eco.odb: $(OUT)/hash/10_eco
 	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/eco.tcl 2>&1 | tee $(OUT)/logs/10_eco.log
+
+else
+include flow/eco1.mk
+endif
 
 $(OUT)/hash/11_final: $(OUT)/10_eco.odb flow/finish.tcl flow/settings/finish.tcl $(POST_PLACE) FORCE
 	$(hash_inputs)
@@ -181,20 +202,26 @@ eco: $(OUT)/10_eco.odb
 finish: $(OUT)/11_final.odb
 gds: $(OUT)/$(DESIGN).gds
 
+# stage databases for the checks and their bad inputs; an ECO level has those
+# of its start
+STAGES := $(if $(ECO),$(START_OUT),$(OUT))
+FINAL_DB := $(OUT)/11_final.odb
+FINAL_SPEF := $(OUT)/11_final.spef
+
 # the flow through global placement, for every landing
-ci-place: $(OUT)/5_global_place.odb check-floorplan
+ci-place: $(STAGES)/5_global_place.odb check-floorplan
 
 # floorplan and scan targets on the placed database
-CHECKED_DB ?= $(OUT)/5_global_place.odb
-check-floorplan: $(CHECKED_DB) $(OUT)/2_floorplan.odb
-	FLOORPLAN_DB=$(OUT)/2_floorplan.odb CHECKED_DB=$(CHECKED_DB) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+CHECKED_DB ?= $(if $(ECO),$(FINAL_DB),$(STAGES)/5_global_place.odb)
+check-floorplan: $(CHECKED_DB) $(STAGES)/2_floorplan.odb
+	FLOORPLAN_DB=$(STAGES)/2_floorplan.odb CHECKED_DB=$(CHECKED_DB) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	  2>&1 | tee $(OUT)/logs/check_floorplan.log
 
 # the check must reject a floorplan with a turned bank and a moved pin
-check-floorplan-bad: $(OUT)/5_global_place.odb $(OUT)/2_floorplan.odb
-	PLACED_DB=$(OUT)/5_global_place.odb BAD_DB=$(OUT)/floorplan_bad.odb $(OPENROAD) -no_init -exit tests/cases/floorplan_bad.tcl \
+check-floorplan-bad: $(STAGES)/5_global_place.odb $(STAGES)/2_floorplan.odb
+	PLACED_DB=$(STAGES)/5_global_place.odb BAD_DB=$(OUT)/floorplan_bad.odb $(OPENROAD) -no_init -exit tests/cases/floorplan_bad.tcl \
 	  2>&1 | tee $(OUT)/logs/floorplan_bad.log
-	if FLOORPLAN_DB=$(OUT)/2_floorplan.odb CHECKED_DB=$(OUT)/floorplan_bad.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	if FLOORPLAN_DB=$(STAGES)/2_floorplan.odb CHECKED_DB=$(OUT)/floorplan_bad.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	    > $(OUT)/logs/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else \
@@ -210,12 +237,12 @@ xcheck-bad: $(XCHECK_NETLIST)
 	WORK_DIR=$(OUT)/gatesim/xcheck_bad tests/cases/xcheck_ready_undriven.sh $< 2>&1 | tee $(OUT)/logs/xcheck_bad.log
 
 # scan shift through every chain of the final netlist, and its failure on broken chains
-$(REPORT_DIR)/8_cts_scan_chains.txt: $(OUT)/8_cts.odb
+$(STAGES)/reports/8_cts_scan_chains.txt: $(STAGES)/8_cts.odb
 
-scan-shift: $(OUT)/11_final.v $(REPORT_DIR)/8_cts_scan_chains.txt
+scan-shift: $(OUT)/11_final.v $(STAGES)/reports/8_cts_scan_chains.txt
 	WORK_DIR=$(OUT)/gatesim/scan_shift scripts/run_scan_shift.sh $^ 2>&1 | tee $(OUT)/logs/scan_shift.log
 
-scan-shift-bad: $(OUT)/11_final.v $(REPORT_DIR)/8_cts_scan_chains.txt
+scan-shift-bad: $(OUT)/11_final.v $(STAGES)/reports/8_cts_scan_chains.txt
 	WORK_DIR=$(OUT)/gatesim/scan_bad tests/cases/scan_bad_chains.sh $^ 2>&1 | tee $(OUT)/logs/scan_shift_bad.log
 
 # estimated against extracted hold and setup slack at both corners, by endpoint class, behind the
@@ -230,15 +257,13 @@ $(REPORT_DIR)/hold_estimate_error.txt: $(OUT)/10_detail_route.odb $(OUT)/10_deta
 hold-estimate-error: $(REPORT_DIR)/hold_estimate_error.txt
 
 # targets of the specification that the sign-off command does not measure
-FINAL_DB := $(OUT)/11_final.odb
-FINAL_SPEF := $(OUT)/11_final.spef
 
 check-vt-share: $(FINAL_DB)
 	CHECKED_DB=$(FINAL_DB) $(OPENROAD) -no_init -exit scripts/check_vt_share.tcl \
 	  2>&1 | tee $(OUT)/logs/check_vt_share.log
 
-check-outline: $(OUT)/2_floorplan.odb $(FINAL_DB)
-	FLOORPLAN_DB=$(OUT)/2_floorplan.odb CHECKED_DB=$(FINAL_DB) $(OPENROAD) -no_init -exit scripts/check_outline.tcl \
+check-outline: $(STAGES)/2_floorplan.odb $(FINAL_DB)
+	FLOORPLAN_DB=$(STAGES)/2_floorplan.odb CHECKED_DB=$(FINAL_DB) $(OPENROAD) -no_init -exit scripts/check_outline.tcl \
 	  2>&1 | tee $(OUT)/logs/check_outline.log
 
 # the routed tree by default; CLOCK_TREE_DB and CLOCK_TREE_SPEF take another database
@@ -250,7 +275,7 @@ check-clock-tree: $(CLOCK_TREE_DB) $(CLOCK_TREE_SPEF)
 
 # failing setup endpoints at SS by path class and unit, on any stage database (FAILING_DB); the
 # clock is ideal before the tree (CLOCK_TREE_BUILT=0)
-FAILING_DB ?= $(OUT)/8_cts.odb
+FAILING_DB ?= $(STAGES)/8_cts.odb
 CLOCK_TREE_BUILT ?= 1
 failing-classes: $(FAILING_DB) | $(LIBS)
 	@mkdir -p $(REPORT_DIR) $(OUT)/logs
@@ -273,7 +298,7 @@ SITE_INSERTION := SS=332.4,FF=200.6
 SITE_WINDOW := -40 10
 SITE_LEF ?= $(HANDOFF_DIR)/$(DESIGN).lef
 SITE_CLOCK ?= $(REPORT_DIR)/clock_tree.txt
-SITE_ARGS = $(SITE_REFERENCE) $(SITE_LEF) signoff/simtile.toml signoff/$(GRADE).toml $(SITE_CLOCK) $(SITE_INSERTION) \
+SITE_ARGS = $(SITE_REFERENCE) $(SITE_LEF) signoff/simtile.toml signoff/$(LEVEL).toml $(SITE_CLOCK) $(SITE_INSERTION) \
   $(SITE_WINDOW)
 
 $(REPORT_DIR)/clock_tree.txt: $(CLOCK_TREE_DB) $(CLOCK_TREE_SPEF) scripts/check_clock_tree.tcl scripts/check_common.tcl \
@@ -292,7 +317,7 @@ check-site-bad: $(SITE_LEF) $(SITE_CLOCK) $(SITE_REFERENCE)
 	WORK_DIR=$(OUT)/site_bad tests/cases/site_bad.sh $(SITE_ARGS) 2>&1 | tee $(OUT)/logs/site_bad.log
 
 # each check must reject a bad database made from a good one
-check-vt-share-bad: $(OUT)/6_place.odb
+check-vt-share-bad: $(STAGES)/6_place.odb
 	PLACED_DB=$< BAD_DB=$(OUT)/vt_bad.odb $(OPENROAD) -no_init -exit tests/cases/vt_bad.tcl \
 	  2>&1 | tee $(OUT)/logs/vt_bad.log
 	if CHECKED_DB=$(OUT)/vt_bad.odb $(OPENROAD) -no_init -exit scripts/check_vt_share.tcl \
@@ -301,7 +326,7 @@ check-vt-share-bad: $(OUT)/6_place.odb
 	fi
 	grep "^FAIL slvt_share" $(OUT)/logs/check_vt_share_bad.log
 
-check-outline-bad: $(OUT)/2_floorplan.odb
+check-outline-bad: $(STAGES)/2_floorplan.odb
 	FLOORPLAN_DB=$< BAD_DB=$(OUT)/outline_bad.odb $(OPENROAD) -no_init -exit tests/cases/outline_bad.tcl \
 	  2>&1 | tee $(OUT)/logs/outline_bad.log
 	if FLOORPLAN_DB=$(OUT)/outline_bad.odb CHECKED_DB=$(OUT)/outline_bad.odb $(OPENROAD) -no_init -exit \
@@ -311,7 +336,7 @@ check-outline-bad: $(OUT)/2_floorplan.odb
 	grep "^FAIL frozen_outline" $(OUT)/logs/check_outline_bad.log
 	grep "^FAIL die_aspect" $(OUT)/logs/check_outline_bad.log
 
-check-clock-tree-bad: $(OUT)/8_cts.odb
+check-clock-tree-bad: $(STAGES)/8_cts.odb
 	PLACED_DB=$< BAD_DB=$(OUT)/clock_bad.odb $(OPENROAD) -no_init -exit tests/cases/clock_bad.tcl \
 	  2>&1 | tee $(OUT)/logs/clock_bad.log
 	if CHECKED_DB=$(OUT)/clock_bad.odb $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/check_clock_tree.tcl \
@@ -320,7 +345,7 @@ check-clock-tree-bad: $(OUT)/8_cts.odb
 	fi
 	grep "^FAIL skew_SS" $(OUT)/logs/check_clock_tree_bad.log
 
-bank-paths-bad: $(OUT)/8_cts.odb
+bank-paths-bad: $(STAGES)/8_cts.odb
 	PLACED_DB=$< BAD_DB=$(OUT)/bank_bad.odb $(OPENROAD) -no_init -exit tests/cases/bank_bad.tcl \
 	  2>&1 | tee $(OUT)/logs/bank_bad.log
 	if REPORT_DIR=$(OUT)/logs CHECKED_DB=$(OUT)/bank_bad.odb $(OPENROAD) -no_init -threads $(THREADS) -exit \
@@ -337,7 +362,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad xcheck xcheck-bad scan-shift s
   check-vt-share check-vt-share-bad check-outline check-outline-bad check-clock-tree check-clock-tree-bad \
   bank-paths bank-paths-bad check-site check-site-bad
 signoff: $(HANDOFF)
-	signoff run signoff/$(GRADE).toml -j $(THREADS) $(SIGNOFF_ARGS) > $(OUT)/signoff.log 2>&1 & command=$$!; \
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) $(SIGNOFF_ARGS) > $(OUT)/signoff.log 2>&1 & command=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check THREADS=2 > $(OUT)/logs/own_$$check.log 2>&1; then \
 	    echo "PASS  $$check"; \
@@ -353,6 +378,12 @@ signoff: $(HANDOFF)
 # bump sites, as signoff/simtile.toml lists them under [power]
 power-sources: $(OUT)/3_pdn.odb
 	PDN_DB=$< $(OPENROAD) -no_init -exit scripts/power_sources.tcl
+
+# enable duty of every SRAM on the workload run of the RTL, written to $(BUILD)/duty/duty.txt
+.PHONY: duty
+duty:
+	@mkdir -p $(BUILD)/duty
+	WORK_DIR=$(BUILD)/duty scripts/measure_duty.sh 2>&1 | tee $(BUILD)/duty/duty.log
 
 clean:
 	rm -rf $(OUT)

@@ -6,7 +6,8 @@ The tile as specified settles all the cases below. Each row is a fault that was 
 concrete case through the tile's plan, with the change now in the specification and the testbench
 run or flow run that covers it. Rows R1 to R9 came from the review of the first plan, and rows R10
 to R13 from a second review of the plan after those fixes. Rows R14 to R18 came from the review
-of release 1.0 for the 1 GHz grade of release 1.1.
+of release 1.0 for the 1 GHz grade of release 1.1, and row E1 from the review of the SRAM clock
+gating of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +204,34 @@ across passes, row groups and consecutive slices. The 2,181 load words of a slic
 and the port budgets leave about 610 ps on inputs and 670 ps on outputs.
 
 The testbench has six runs: workload, reset, backpressure, gaps, special and errors.
+
+The plan for the SRAM clock gating of release 1.2, an ECO named ``eco1`` on the released routed
+databases of both grades, was reviewed by working the kit's Liberty tables through the clock paths
+of the SRAMs. One fault was shown, and the plan was changed as row E1 states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - E1
+     - A gate added between the SRAM's own ``BUFx12`` and the pin adds delay, because the buffer then
+       drives only the gate's input and even ``ICGx8DC_ASAP7_75t_L`` takes 34.5 ps into the pin's
+       25 fF at SS. Every SRAM clock pin moves about 22 ps later at SS and 12.5 ps at FF. The latest
+       pins of release 1.1.1 (-8.6 ps at 850 MHz, -6.9 ps at SS and +0.6 ps at FF at 1 GHz, against
+       the register mean) land at +13 to +15 ps, past the clock plan's late edge of +10 ps. The
+       worst SRAM input hold at FF (+4.4 ps on bank 0 ``addr_in[7]`` of the north-east quadrant at
+       850 MHz, +3.7 ps on ``wd_in[6]`` of the column partials at 1 GHz) turns to about -8 ps. The
+       wrapper's ``ICGx1_ASAP7_75t_R`` would also drive a 385 ps slew into the pin, beyond the
+       macro's 227 ps table.
+     - high
+     - The gate replaces the last buffer ahead of the pin: an ``ICGx8DC_ASAP7_75t_L`` on the
+       buffer's input net, about 5 ps faster than the buffer into the pin, so the arrivals and the
+       macros' hold stay as released. The ECO measures the window on its own extraction before its
+       hold repair and buffers an early pin as the grade's ECO stage does. The 20 replaced buffers
+       stand under ``except`` in the ``[frozen]`` table of each ECO level.
+     - E1_COVER

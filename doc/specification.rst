@@ -1021,6 +1021,186 @@ registers, each quadrant's registers, the LSE stages and the FIFO. There are 82 
 enabled while its registers hold or receive data of a pass, a load write or a FIFO word, and a
 disabled gate only holds values that are not used. Gating does not change any result.
 
+SRAM clock gating
+-----------------
+
+Up to release 1.1.1 the clock pin of every SRAM is driven in every cycle. The ECO ``eco1`` of
+release 1.2 gates each macro's clock with the macro's own ``ce``. In the layout the gate is an
+``ICGx8DC_ASAP7_75t_L`` that replaces the last buffer ahead of the pin. A macro ignores an edge with
+``ce`` low, so no result changes, and each macro's clock energy falls to the share of cycles in
+which its ``ce`` is high.
+
+``make duty`` measures that share on the RTL. It builds the testbench in Verilator with a counter
+bound into each SRAM wrapper, and runs the workload (``+test=workload +seed=1 +period_ns=1.176``),
+the run whose activity on the final netlist gives sign-off's power. A counter adds one at each
+rising edge of ``clk`` at which the wrapper's ``ce`` is high, and ``we`` tells reads from writes.
+The figures below count all 51,970 cycles of the run, the cycle count that sign-off reports for the
+bench. The synchronized reset holds the first 11 cycles, and counting only after it changes no duty
+by more than 0.0001. The bench paces its traffic in cycles, and the same run at 1.000 ns
+(``PERIOD_NS=1.000``) gave the same counts, so the duty holds for both grades.
+build/duty/duty.txt lists every macro.
+
+.. list-table:: Enable duty on the workload run of the RTL (``make duty``)
+   :header-rows: 1
+
+   * - Class
+     - Macros
+     - Cycles with ``ce`` high
+     - Duty of each macro
+     - Macros enabled per cycle
+   * - operand banks, reads of the computing buffer
+     - 16
+     - 147,456
+     - 0.177 (mean)
+     - 2.837
+   * - operand banks, writes of the loading buffer
+     - 16
+     - 6,144
+     - 0.0074 (mean)
+     - 0.118
+   * - scale store
+     - 1
+     - 4,800
+     - 0.092
+     - 0.092
+   * - row state
+     - 1
+     - 128
+     - 0.0025
+     - 0.0025
+   * - column partials
+     - 1
+     - 6,080
+     - 0.117
+     - 0.117
+   * - history
+     - 1
+     - 416
+     - 0.0080
+     - 0.0080
+   * - all macros
+     - 20
+     - 165,024
+     - 0.159 (mean)
+     - 3.175
+
+The run loads and computes three slices. Slices 1 and 3 use buffer 0 and slice 2 uses buffer 1,
+so the sequencer holds buffer 0 COMPUTING for 32,868 cycles and buffer 1 for 16,433. Each cycle of
+a pass reads one A bank and two B banks of the computing buffer, and the bank moves with v mod 4.
+An A bank is therefore read in a quarter of its buffer's compute cycles and a B bank in half of
+them. Each slice's load writes 256 words into each bank of the loading buffer, twice into buffer 0
+and once into buffer 1. Within a slice a bank is either read or written, so its reads belong to the
+computing buffer and its writes to the loading buffer. The four banks of a quadrant have equal
+counts.
+
+.. list-table:: Operand banks on the workload run of the RTL (``make duty``), figures for each bank
+   :header-rows: 1
+
+   * - Banks
+     - Quadrant
+     - Buffer and kind
+     - Reads
+     - Writes
+     - Duty
+     - Read share of the buffer's compute cycles
+   * - 0 to 3
+     - NW
+     - 0, A
+     - 8,192
+     - 512
+     - 0.167
+     - 0.249
+   * - 4 to 7
+     - NE
+     - 0, B
+     - 16,384
+     - 512
+     - 0.325
+     - 0.498
+   * - 8 to 11
+     - SW
+     - 1, A
+     - 4,096
+     - 256
+     - 0.084
+     - 0.249
+   * - 12 to 15
+     - SE
+     - 1, B
+     - 8,192
+     - 256
+     - 0.163
+     - 0.499
+
+The Liberty views of ``fakeram_256x64``, ``fakeram_256x128`` and ``fakeram7_128x64`` give the same
+power figures. The ``clk`` pin takes 1.345 pJ on a rising and 1.345 pJ on a falling transition, at
+both slews of the table and with no ``when`` condition, so the energy is charged on every edge
+whether ``ce_in`` is high or not. That is 2.69 pJ a cycle, or 2.287 mW a macro at 1.176 ns and
+2.690 mW at 1.000 ns. Each view also gives 128.9 uW of leakage and 0.013 pJ for each transition of
+an input pin. The 20 clock pins therefore take 45.75 mW of the 48.41 mW that the Liberty gives the
+macros at 850 MHz (runs r07 and r10), and 53.80 of 56.48 mW at 1 GHz (run r11).
+
+Once gated, a macro's clock pin toggles only in cycles with ``ce`` high, so its clock energy scales
+with its duty. Leakage, the input pin energies, the standard cells and the specification's macro
+figures for the drop stay as released. The 3.175 macros enabled in an average cycle keep 7.26 mW of
+clock power at 850 MHz and 8.54 mW at 1 GHz, which saves 38.48 mW and 45.26 mW.
+
+The gates add a little power, estimated from the ``ICGx8DC_ASAP7_75t_L`` view of the LVT TT
+library at 20 ps clock slew and 25 fF load, with its VDD and VSS tables added. A gate takes 5.2 fJ
+of internal energy in a cycle that it passes and 0.6 fJ in a cycle that it blocks, and its clock
+pin adds 6.1 fF (3.0 fJ a cycle) to the tree. Charging 5.2 fJ and the pin in every cycle, the 20
+gates add at most 0.14 mW at 850 MHz and 0.16 mW at 1 GHz. The estimate takes no credit for the
+20 buffers that the gates replace, or for the 25 fF clock pin nets that now switch only in enabled
+cycles (about 0.18 mW at 850 MHz), so it leans slightly high.
+
+.. list-table:: Power at TT on the workload, released and predicted after the ECO (mW)
+   :header-rows: 1
+
+   * - Part
+     - 850 MHz, runs r07 and r10
+     - 850 MHz, predicted
+     - 1 GHz, run r11
+     - 1 GHz, predicted
+   * - macro clock pins, by the fakeram Liberty
+     - 45.75
+     - 7.26
+     - 53.80
+     - 8.54
+   * - macros, by the fakeram Liberty
+     - 48.41
+     - 9.93
+     - 56.48
+     - 11.22
+   * - SRAM clock gates (estimate)
+     -
+     - 0.14
+     -
+     - 0.16
+   * - tile, macros by the Liberty
+     - 62.38
+     - 24.04
+     - 72.93
+     - 27.83
+   * - macros, by the specification's figures (for the drop)
+     - 28.60
+     - 28.60
+     - 33.76
+     - 33.76
+   * - sign-off's total, both macro parts added
+     - 90.98
+     - 52.64
+     - 106.69
+     - 61.59
+   * - goal of the ECO
+     -
+     - at most 60
+     -
+     - at most 70
+
+Both grades are predicted to meet the ECO's goal, the 850 MHz grade by 7.4 mW and the 1 GHz grade
+by 8.4 mW. All figures that rest on the typical-only fakeram views are estimates, and the duty was
+counted on the RTL, not on a netlist.
+
 
 Floorplan
 =========
@@ -1478,6 +1658,59 @@ of the port table, Liberty, SPEF and SDC. They come with the table of each bank'
 and worst slack from the routed database, which must show all sixteen banks at the four-cycle
 latency with positive slack.
 
+
+ECO levels
+==========
+
+Release 1.2 makes the SRAM clock gates as the ECO ``eco1`` on the released routed database of each
+grade. The RTL and stage scripts of releases 1.0 and 1.1.1 do not change, so make still rebuilds
+those databases, and each ECO level starts from its grade's ``11_final.odb`` as make builds it from
+the checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Start
+     - Configuration
+     - Build folder
+     - Views
+   * - ``simtile_eco1``
+     - ``simtile``, 850 MHz
+     - signoff/simtile_eco1.toml
+     - build/simtile_eco1/
+     - handoff/eco1/
+   * - ``simtile_1ghz_eco1``
+     - ``simtile_1ghz``, 1 GHz
+     - signoff/simtile_1ghz_eco1.toml
+     - build/simtile_1ghz_eco1/
+     - handoff/1ghz_eco1/
+
+The RTL change is eco/eco1_sram_clock_gate.patch, which gives each SRAM wrapper a
+``simtile_clock_gate`` enabled by ``ce`` with its test enable on ``scan_en``. ``make eco-rtl``
+applies it to a copy of rtl/ in the level's build folder and writes a design description that names
+the copy. Synthesis of the copy is the level's reference netlist, so the testbench, gate
+simulation, coverage, mutants and both equivalence checks judge the patched design.
+
+The layout change is two stages ahead of the grade's own finish stage:
+
+#. flow/eco1_gates.tcl removes the filler cells and replaces the last buffer ahead of each SRAM clock
+   pin with an ``ICGx8DC_ASAP7_75t_L`` on that buffer's input net. The gate's enable is the net on
+   the macro's ``ce_in``, and its test enable is the scan enable net of the nearest existing clock
+   gate. The gates are legalized within 20 um with every start cell locked, and the touched nets
+   are routed incrementally. The routed database is then extracted.
+#. flow/eco1_repair.tcl measures the SRAM clock pins on that extraction against the clock plan's
+   window and buffers an early pin as the grade's ECO stage does. It then repairs slew,
+   capacitance and hold with the ECO stage's margins (10% and 6 ps), and setup at the 1 GHz grade
+   with threshold swaps and buffers only, so that no start cell changes its footprint. New cells
+   are legalized with the start cells locked, and their nets are routed incrementally.
+#. flow/finish.tcl fills, writes the final database and netlist and extracts them, and the GDS
+   and the views follow as for a grade.
+
+Each level keeps its grade's limits and adds a goal on sign-off's power at TT with the workload,
+at most 60 mW for ``simtile_eco1`` and at most 70 mW for ``simtile_1ghz_eco1``, derived in the
+section on SRAM clock gating. Its ``[frozen]`` table holds the ports, pins, pin order, outline and
+the place of every cell of the start database, except the 20 replaced buffers.
 
 Targets
 =======

@@ -1,0 +1,81 @@
+# cells of the start database, by name, with place and master
+proc record_start_cells {} {
+  set file [open $::out/10_eco1_start_cells.txt w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    puts $file [list [$inst getName] {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  close $file
+}
+
+proc start_cells {} {
+  set cells {}
+  set file [open $::out/10_eco1_start_cells.txt]
+  while {[gets $file line] >= 0} {
+    lassign $line name x y master
+    dict set cells $name [list $x $y $master]
+  }
+  close $file
+  return $cells
+}
+
+# new cells are legalized with every start cell held where it stands, and no
+# start cell may have moved afterwards
+proc legalize_new_cells {displacement} {
+  set cells [start_cells]
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement -max_displacement $displacement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lrange [dict get $cells $name] 0 1] ne [$inst getLocation]} {
+      puts "moved: $name from [lrange [dict get $cells $name] 0 1] to [$inst getLocation]"
+      incr moved
+    }
+  }
+  if {$moved} {
+    error "$moved cells of the start database moved"
+  }
+}
+
+# the wires of the touched nets go, and the router joins them again. The
+# router can find an untouched pin beside a new cell without access
+# (DRT-1231) and stop; that pin's net then loses its wires and the route runs
+# again.
+proc route_touched_nets {nets stage} {
+  set block [ord::get_db_block]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "$stage: [llength $nets] nets to route again"
+  global_route -end_incremental
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::reports/${stage}_drc.rpt -droute_end_iter $::route_end_iteration -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= $::eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+      error $message
+    }
+    set net [[$block findITerm $pin] getNet]
+    puts "$stage: $pin has no access point, [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
