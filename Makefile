@@ -224,9 +224,9 @@ check-floorplan-bad: $(STAGES)/5_global_place.odb $(STAGES)/2_floorplan.odb
 	if FLOORPLAN_DB=$(STAGES)/2_floorplan.odb CHECKED_DB=$(OUT)/floorplan_bad.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	    > $(OUT)/logs/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
-	else \
-	  grep "^FAIL" $(OUT)/logs/check_floorplan_bad.log; \
 	fi
+	grep "^FAIL" $(OUT)/logs/check_floorplan_bad.log
+	grep -q "^FAIL wires_below_m8" $(OUT)/logs/check_floorplan_bad.log
 
 # four-state simulation from reset in Icarus, and its failure on a netlist with a cut register input
 XCHECK_NETLIST ?= $(OUT)/11_final.v

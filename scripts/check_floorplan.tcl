@@ -219,17 +219,23 @@ set top_layer [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
 judge routing_layers [expr {$top_layer <= 7 && [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel] >= 1}] \
   "signals on [join $signal_layers -], within M1-M7"
 set high 0
+# the decoder's steps that lie on a layer: wire paths and the vias that change it
+set wire_layer_opcodes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE \
+  $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > 7} {
-        incr high
-        break
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $wire_layer_opcodes && [[$decoder getLayer] getRoutingLevel] > 7} {
+      incr high
+      break
     }
   }
 }

@@ -1,5 +1,6 @@
-# a placed database with one bank turned, one result pin on the north edge and
-# the column partials standing on the row state, which check_floorplan must reject
+# a placed database with one bank turned, one result pin on the north edge, the
+# column partials standing on the row state and a signal wire on M8, which
+# check_floorplan must reject
 set placed_file $::env(PLACED_DB)
 set bad_file $::env(BAD_DB)
 read_db $placed_file
@@ -24,5 +25,19 @@ set dbu [$block getDbUnitsPerMicron]
 place_pin -pin_name res_valid -layer M5 \
   -location [list [expr {[$die xMax] / $dbu / 2}] [expr {[$die yMax] / $dbu}]] \
   -pin_size {0.024 0.240} -force_to_die_boundary -placed_status
+
+# a signal wire on M8, above the routing layers
+set tech [[ord::get_db] getTech]
+set net [[$block findBTerm res_valid] getNet]
+set wire [$net getWire]
+if {$wire eq "NULL"} {
+  set wire [odb::dbWire_create $net]
+}
+set encoder [odb::dbWireEncoder]
+$encoder append $wire
+$encoder newPath [$tech findLayer M8] ROUTED
+$encoder addPoint [expr {20 * $dbu}] [expr {20 * $dbu}]
+$encoder addPoint [expr {40 * $dbu}] [expr {20 * $dbu}]
+$encoder end
 
 write_db $bad_file
