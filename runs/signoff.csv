@@ -38,21 +38,21 @@ simtile_1ghz,wire_length_um,377387
 simtile_1ghz_eco1,bench_cycles,51970
 simtile_1ghz_eco1,bench_dot_units,2
 simtile_1ghz_eco1,bench_slice_cycles,16384
-simtile_1ghz_eco1,cell_area_um2,7821.7
+simtile_1ghz_eco1,cell_area_um2,7821.35
 simtile_1ghz_eco1,core_area_um2,36447.7
 simtile_1ghz_eco1,die_area_um2,38118
 simtile_1ghz_eco1,die_aspect,1.10465
 simtile_1ghz_eco1,excepted_endpoints,4
 simtile_1ghz_eco1,exceptions,6
-simtile_1ghz_eco1,hold_slack_ns,0.00603
+simtile_1ghz_eco1,hold_slack_ns,0.006074
 simtile_1ghz_eco1,max_delays_ns,11
 simtile_1ghz_eco1,period_ns,1
-simtile_1ghz_eco1,power_mw,61.1855
-simtile_1ghz_eco1,setup_slack_ns,0.024085
+simtile_1ghz_eco1,power_mw,61.1838
+simtile_1ghz_eco1,setup_slack_ns,0.02417
 simtile_1ghz_eco1,slice_cycles_at_four_units,8192
 simtile_1ghz_eco1,synth_cells,49567
 simtile_1ghz_eco1,timed_endpoints,37234
-simtile_1ghz_eco1,wire_length_um,377759
+simtile_1ghz_eco1,wire_length_um,377732
 simtile_eco1,bench_cycles,51970
 simtile_eco1,bench_dot_units,2
 simtile_eco1,bench_slice_cycles,16384
