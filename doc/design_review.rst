@@ -234,4 +234,13 @@ of the SRAMs. One fault was shown, and the plan was changed as row E1 states.
        macros' hold stay as released. The ECO measures the window on its own extraction before its
        hold repair and buffers an early pin as the grade's ECO stage does. The 20 replaced buffers
        stand under ``except`` in the ``[frozen]`` table of each ECO level.
-     - E1_COVER
+     - runs r13 to r16: ``make check-clock-tree`` after the gates (SRAM pins -50.1 to -8.7 ps at
+       SS at 850 MHz in r13 and r15, -42.9 to -4.4 ps at 1 GHz in r14 and -43.6 to -5.0 ps in r16),
+       sign-off hold at SS and FF (+6.4 ps at FF in r15, +6.1 ps in r16) and ``frozen`` (20 changes
+       allowed, 0 others)
+
+The review found sound the saving (about 3.3 of 20 macros enabled in a compute cycle, measured at
+3.175 by ``make duty``), the function through reset, memory initialization and back-to-back
+accesses, since a macro keeps ``rd_out`` on an edge with ``ce`` low, the timing of the gates'
+enables, scan with ``scan_en`` opening every gate, the drop, and the free sites for 20 gates beside
+the pins.

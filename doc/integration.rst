@@ -928,3 +928,116 @@ worst stage is stage 3 of bank 8 (+433.7 ps), and the longest read that of bank 
    13, se, 4, 93.7, +546.4 / 303.5, +616.2 / 32.3, +479.8 / 87.2, +636.3 / 85.6, +479.8
    14, se, 4, 134.9, +535.3 / 119.5, +616.4 / 66.7, +501.6 / 120.3, +636.3 / 85.6, +501.6
    15, se, 4, 145.8, +531.2 / 123.1, +614.7 / 66.7, +491.4 / 135.3, +636.3 / 85.6, +491.4
+
+Release 1.2: SRAM clock gates
+=============================
+
+Release 1.2 hands off the ECO ``eco1`` of each grade: ``simtile_eco1`` at 850 MHz and
+``simtile_1ghz_eco1`` at 1 GHz, with views in handoff/eco1/ and handoff/1ghz_eco1/ (the same five
+files as handoff/). Each is its grade's routed database, as make builds it from the committed files,
+with a clock gate in place of the last buffer ahead of every SRAM clock pin, so that a macro is
+clocked only in cycles in which its ``ce`` is high. The figures come from the release runs r15 (850
+MHz, equal to the development run r13) and r16 (1 GHz), recorded in runs/r13_sram_clock_gates.rst.
+The views of releases 1.0 and 1.1.1 stay in handoff/ and handoff/1ghz/. At 850 MHz the start of r15
+is the released database: its views equal those in handoff/. At 1 GHz the start that r16 built
+differs from run r11's in its detailed route, so its hold at FF and its Liberty differ slightly from
+release 1.1.1's (runs/r13_sram_clock_gates.rst, section Release runs r15 to r17); the pins, the
+outline and the site do not. The figures in brackets below are those of release 1.1.1 as handed off.
+
+What does not change
+--------------------
+
+The abstract of each ECO level is byte for byte that of the start it was built on, so the outline, the pins (name,
+layer, position, order), the obstructions, the M9 straps and the bump sites stay as released, and
+``make check-site`` passes at both levels. No cell of the start database moved, which sign-off's
+``frozen`` check confirms against the start. The mean register insertion moved by at most 0.6 ps,
+and the port slack of the flow's constraints (scripts/report_port_slack.tcl, one corner a session)
+by at most 0.1 ps at 850 MHz and 2.9 ps at 1 GHz, so a chip balanced to release 1.0 or 1.1.1
+takes the ECO levels without a change to its tree or its budgets.
+
+.. list-table:: Mean register insertion from the ``clk`` pin (``make check-clock-tree``)
+   :header-rows: 1
+
+   * - Level
+     - SS
+     - FF
+   * - ``simtile_eco1``, run r15 (release 1.0, run r07)
+     - 332.6 ps (332.4)
+     - 200.7 ps (200.6)
+   * - ``simtile_1ghz_eco1``, run r16 (release 1.1.1, run r11)
+     - 323.3 ps (322.5)
+     - 194.2 ps (193.6)
+
+The func SDC of each ECO level names another register as the reference pin of the port delays,
+because the register whose arrival lies nearest the mean is now a different one. The delays and the
+mean they stand for are the same.
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``simtile_eco1``, r15 (release, r10)
+     - ``simtile_1ghz_eco1``, r16 (release, r11)
+   * - SRAM clock pins from the register mean, SS
+     - -50.1 to -8.7 ps (-47.1 to -8.6)
+     - -43.6 to -5.0 ps (-41.8 to -6.9)
+   * - SRAM clock pins from the register mean, FF
+     - -26.7 to -4.1 ps (-24.9 to -3.7)
+     - -24.0 to +0.8 ps (-23.5 to +0.6)
+   * - setup at SS, worst
+     - +43.8 ps (+43.9)
+     - +24.2 ps (+29.0)
+   * - hold at FF, worst
+     - +6.4 ps (+4.4)
+     - +6.1 ps (+3.7)
+   * - static drop on ``VDD``, ``VSS``
+     - 0.65%, 0.95% (1.35%, 1.81%)
+     - 0.55%, 0.74% (1.24%, 1.44%)
+   * - placed cells
+     - 55,292 (55,280)
+     - 56,362 (56,353)
+
+The gates keep every SRAM clock pin inside the clock plan's window of 60 ps ahead to 10 ps behind
+the register mean. The ECO repaired hold on the extraction of its own routing, so hold at FF now
+keeps the 6 ps that the top's flat timing may take inside the block.
+
+Power at TT on the workload, sign-off's power check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``simtile_eco1``, r15 (release, r10)
+     - ``simtile_1ghz_eco1``, r16 (release, r11)
+   * - standard cells
+     - 13.75 mW (13.97)
+     - 16.20 mW (16.45)
+   * - macros, by the fakeram Liberty (estimate)
+     - 9.93 mW (48.41)
+     - 11.22 mW (56.48)
+   * - macros, by the specification's figures (estimate)
+     - 28.60 mW (28.60)
+     - 33.76 mW (33.76)
+   * - tile, macros by the Liberty
+     - 23.68 mW (62.38)
+     - 27.42 mW (72.93)
+   * - tile, macros by the specification's figures
+     - 42.35 mW (42.57)
+     - 49.96 mW (50.21)
+   * - sign-off's total, both macro parts added
+     - 52.28 mW (90.98)
+     - 61.18 mW (106.69)
+
+Over 64 tiles the ECO saves 2.48 W at 850 MHz and 2.91 W at 1 GHz on sign-off's
+basis. The specification's fixed macro figures do not follow the enables, so on that basis the
+saving is only that of the standard cells. The drop counts both macro parts, as in release 1.1.1.
+
+Scan and test
+-------------
+
+The gates take their test enable from ``scan_en``, so every SRAM clock runs in shift, as before.
+The scan chains are those of the grade, and ``make scan-shift`` passes on both ECO levels.
+

@@ -1021,6 +1021,9 @@ registers, each quadrant's registers, the LSE stages and the FIFO. There are 82 
 enabled while its registers hold or receive data of a pass, a load write or a FIFO word, and a
 disabled gate only holds values that are not used. Gating does not change any result.
 
+From release 1.2 each SRAM clock pin is gated as well, by an ``ICGx8DC_ASAP7_75t_L`` enabled by
+the macro's ``ce`` (see SRAM clock gating and ECO levels).
+
 SRAM clock gating
 -----------------
 
@@ -1200,6 +1203,13 @@ cycles (about 0.18 mW at 850 MHz), so it leans slightly high.
 Both grades are predicted to meet the ECO's goal, the 850 MHz grade by 7.4 mW and the 1 GHz grade
 by 8.4 mW. All figures that rest on the typical-only fakeram views are estimates, and the duty was
 counted on the RTL, not on a netlist.
+
+Sign-off's power check on the ECO's final databases read 52.28 mW at 850 MHz (runs r13 and r15)
+and 61.18 mW at 1 GHz (run r16; 61.19 mW in run r14), 0.36 mW and 0.41 mW under the predictions. Of the macros'
+Liberty power it gives 9.93 mW and 11.22 mW, against 9.93 and 11.22 mW predicted. The standard
+cells read 13.75 mW at 850 MHz, 0.22 mW less than released. The clock network's part fell from 3.99
+to 3.78 mW, where the gates replaced 20 buffers and the pin nets behind them now switch only in
+enabled cycles.
 
 
 Floorplan

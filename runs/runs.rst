@@ -215,6 +215,72 @@ clock tree exists. Hold is on ideal clocks. Area is the standard-cell area witho
      - 0
      - 56,353
      - 7,811
+   * - r12 (850 MHz eco1 trial, see r13_sram_clock_gates)
+     - 2178597, on the database of r10
+     - 1 x 2
+     - ECO stages and finish at four threads; frozen, power (52.28 mW) and check-clock-tree pass
+     - +43.8
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 55,292
+     - not counted
+   * - r13_sram_clock_gates (850 MHz eco1)
+     - f6fac06 (start), 2178597 (ECO), signed off at 274be4a
+     - 1 x 2
+     - sign-off (extracted, SS; hold worst of SS, TT, FF), SIGNOFF PASS, power 52.28 mW; development run, repeated by r15
+     - +43.8
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 55,292
+     - 7,731
+   * - r14 (1 GHz eco1, see r13_sram_clock_gates)
+     - f6fac06 (start), 2178597 (ECO), signed off at a710fc1
+     - 1 x 2
+     - sign-off (extracted, SS; hold worst of SS, TT, FF), SIGNOFF PASS, power 61.19 mW; development run, its views replaced by r16's
+     - +24.1
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 56,370
+     - 7,822
+   * - r15 (850 MHz eco1 release, see r13_sram_clock_gates)
+     - 534e929, clean clone, start built on the way
+     - 1 x 2
+     - sign-off (extracted, SS; hold worst of SS, TT, FF), SIGNOFF PASS, figures equal to r13; --release 31 passed at 10d79b8
+     - +43.8
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 55,292
+     - 7,731
+   * - r16 (1 GHz eco1 release, see r13_sram_clock_gates)
+     - 534e929, clean clone, start built on the way
+     - 1 x 2
+     - sign-off (extracted, SS; hold worst of SS, TT, FF), 28 passed and rebuilt failed against r14's views; views kept at 10d79b8, then --release 31 passed; start differs from r11 from detailed route on
+     - +24.2
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 56,362
+     - 7,821
+   * - r17 (1 GHz detailed route again, see r13_sram_clock_gates)
+     - 534e929, on r16's global route
+     - 1 x 2
+     - detailed route and the grade's ECO reports before repair, equal to r16's; stopped there
+     - +29.3
+     - 0
+     - -5.2 (FF)
+     - 0
+     - 0
+     - not counted
+     - not counted
 
 Cells and area at placement include 5,335 tap and end-cap cells and the buffers that repair added.
 The sign-off row counts placed cells without filler, as the sign-off placement check does.

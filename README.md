@@ -10,60 +10,68 @@ a two-level bank crossbar.
 ![routed layout](runs/routed.png)
 
 The picture is the routed database of run r07 (drawn by its finish stage; runs r08 and r10 rebuilt
-it unchanged, and runs/routed_1ghz.png is that of the 1 GHz run r11): sixteen operand banks
+it unchanged, runs/routed_1ghz.png is that of the 1 GHz run r11, and runs/routed_eco1.png that of
+the ECO level of run r13): sixteen operand banks
 in back-to-back pairs along the north and south edges, the scale store in the west beside the load
 decoder, and the history, row state and column partials in the east beside the LSE unit. The
 crossbar's buses run on M6 and M7 down the centre channel.
 
 ## Status
 
-Release 1.1.1 holds two speed grades of one RTL in one site: `simtile` at 850 MHz (1.176 ns) and
-`simtile_1ghz` at 1 GHz (1.000 ns). It is release 1.1 (tag v1.1, commit 01c53e7) with one change to
-the flow: the ECO stage puts a buffer ahead of any SRAM clock pin that the extracted wires place more
-than 55 ps ahead of the register mean (flow/eco.tcl, commit b2d50d8). That closes the one own-check
-miss of release 1.1, an SRAM clock pin of the 1 GHz grade 60.7 ps ahead in run r09. Both grades were
-built from empty build folders in clean clones, side by side: `make detail_route` at commit 01c53e7,
-then `make signoff GRADE=simtile THREADS=8 SIGNOFF_ARGS=--record` (run r10) and `make signoff
-GRADE=simtile_1ghz THREADS=7 SIGNOFF_ARGS=--record` (run r11) at commit b2d50d8. The stages up to
-detailed routing have the same inputs at both commits. The commits after b2d50d8 change no stage
-input, only the kept 1 GHz views, the records, the documents and CI. The record is in
-runs/r11_sram_clock_eco.rst, and tag v1.1.1 marks the release.
+Release 1.2 hands off four levels of one RTL in one site: the two speed grades of release 1.1.1,
+`simtile` at 850 MHz (1.176 ns) and `simtile_1ghz` at 1 GHz (1.000 ns), and their power ECO
+`eco1`, `simtile_eco1` and `simtile_1ghz_eco1`. The ECO gates the clock of every SRAM with the
+macro's own `ce` on the grade's released routed database (eco/ holds the RTL patch, flow/eco1_*.tcl
+the two layout stages). It cuts sign-off's power at TT on the workload from 90.98 to 52.28 mW at
+850 MHz and from 106.69 to 61.18 mW at 1 GHz, against goals of 60 and 70 mW. The releases before
+it stay buildable and are the ECO's start.
 
-- 850 MHz: run r10 reproduces runs r07 (release 1.0) and r08 (release 1.1). Its ECO found no SRAM
-  pin to buffer. SIGNOFF PASS with 28 checks passed, the record equal to runs/signoff.csv, `rebuilt`
-  passing against the committed views without copying them, and all sixteen own checks passing
-  with each bad input rejected. The figures, views and integration notes of release 1.0 stand.
-- 1 GHz: run r11 gave 27 checks passed, and `rebuilt` failed because handoff/1ghz/ held r09's
-  views; `make handoff-copy GRADE=simtile_1ghz` then kept r11's. Setup +29.0 ps at SS, hold
-  +3.7 ps at FF, drop 1.24% on VDD and 1.44% on VSS. All sixteen own checks pass with every bad
-  input rejected, `check-clock-tree` included: the ECO buffered two SRAM clock pins, and every pin
-  now lies 41.8 to 6.9 ps ahead of the mean at SS. The grade's die, pins, M9 straps and bump sites
-  equal release 1.0's, and its mean register insertion is 9.9 ps (SS) and 7.0 ps (FF) shorter than
-  release 1.0's, inside the window that the link partners' hold allows (`make check-site`). The
-  first run's failing classes and the fixes are in runs/r09_1ghz.rst, the SRAM clock fix in
-  runs/r11_sram_clock_eco.rst, and the grade's integration figures in doc/integration.rst, section
-  "The 1 GHz grade".
-- `signoff run signoff/simtile.toml --release` and `signoff run signoff/simtile_1ghz.toml
-  --release`, run side by side in the working tree at commit 666f4bf (the views and record of r11) on
-  the databases of r10 and r11: SIGNOFF PASS for each grade with 30 checks passed (lock, record
-  and rebuilt included).
+The release runs are r15 and r16: in one clean clone of commit 534e929 with an empty build folder,
+side by side, `make signoff GRADE=simtile_eco1 THREADS=8 SIGNOFF_ARGS=--record` (r15) and `make
+signoff GRADE=simtile_1ghz_eco1 THREADS=7 SIGNOFF_ARGS=--record` (r16), each building its grade's
+routed database from the committed files on the way. Then `signoff run signoff/simtile_eco1.toml
+--release` and `signoff run signoff/simtile_1ghz_eco1.toml --release` ran on those builds at
+commit 10d79b8, which holds r16's views. The record is runs/r13_sram_clock_gates.rst (runs r12 to
+r17), and tag v1.2 marks the release.
+
+- `simtile_eco1` (run r15): SIGNOFF PASS with 29 checks passed, and 31 with `--release`; power
+  52.28 mW, setup +43.8 ps at SS, hold +6.4 ps at FF, drop 0.65% on VDD and 0.95% on VSS, and all
+  sixteen own checks passing with every bad input rejected. Its start database is that of release
+  1.0 and 1.1.1: its LEF, Liberty and SDC views equal those in handoff/ byte for byte. Every figure
+  that `--record` wrote equals run r13's, the development run of this level.
+- `simtile_1ghz_eco1` (run r16): SIGNOFF PASS with 31 checks passed under `--release`; power
+  61.18 mW, setup +24.2 ps at SS, hold +6.1 ps at FF, drop 0.55% on VDD and 0.74% on VSS, and all
+  sixteen own checks passing with every bad input rejected. Its `make signoff` failed one check,
+  `rebuilt`, against the views of development run r14: the start database that r16 built is not
+  r11's (see Open). The views of r16 were kept (commit 10d79b8), and `--release` then passed.
+- The abstracts of both ECO levels equal the abstracts of the starts that they were built on, no
+  start cell moved (sign-off `frozen`), and the mean register insertion moved by under 1 ps, so
+  the chip takes the ECO levels in the site of release 1.0 (`make check-site` passes at both).
+
+Release 1.1.1 (tag v1.1.1, runs r10 and r11) and release 1.0 (tag v1.0, run r07) stand as
+recorded in runs/r11_sram_clock_eco.rst and runs/r07_closure.rst, with the exception under Open.
 
 Open:
 
-- Both grades: hold at FF is +4.4 ps (850 MHz) and +3.7 ps (1 GHz) after the ECO's 6 ps margin,
-  and the top's flat timing can read hold inside a block 4 to 6 ps worse. In sign-off's endpoint
-  lists, the endpoints under 6 ps at FF are, at 1 GHz, one in `func` (`wd_in[6]` of the column
-  partials' SRAM, +3.7 ps) and one in `shift`; at 850 MHz, four in `func` (two SRAM address
-  inputs of the north-east quadrant and two scan inputs, +4.4 to +5.9 ps) and four in `shift`.
-  The ECO repairs to its margin on the extraction of detailed routing, before its own routing,
-  and no stage repairs hold on the final extraction.
-- Both grades: sign-off's power and drop count the macros twice (their Liberty power and the
-  specification's figures). doc/integration.rst gives the tile's power on each basis alone; the
-  drop on either basis alone has not been computed, and lies below sign-off's figures, which carry
-  the current of both parts.
-- 1 GHz: the detailed route of r11 did not repeat r09's exactly (+28.9 against +29.3 ps of setup
-  before the ECO), though the figures of every stage before it equal r09's. Runs r08 and r10 of the 850 MHz grade
-  repeated r07 exactly.
+- The 1 GHz grade does not rebuild byte for byte. At commit 534e929, with seven threads as in r11,
+  the detailed route of r16's start read +29.3 ps of setup at SS and -5.2 ps of hold at FF, as r09
+  did, where r11 and r14's start read +28.9 and -5.4 ps. After the grade's ECO, the start of r16
+  reads +29.3 ps and +1.2 ps in the flow's report (r11: +29.0 and +3.7 ps), and its views differ
+  from handoff/1ghz/ in the top edge of the LEF's obstructions (pins equal), in Liberty tables by a
+  median of 0.24 ps and up to 15.3 ps at SS (clock to `res_data[12]`), and in the reference register
+  of the shift SDC. A second detailed route of r16's global route on this machine (run r17) repeated
+  r16's exactly, so the route repeats on one machine, and r11 and r14's start, built from the same
+  files at the same thread count in earlier sessions, read otherwise; the cause was not found.
+  Sign-off of that rebuild (`signoff run signoff/simtile_1ghz.toml`, drc and lvs once its GDS was
+  made) passed every check but `rebuilt`, with setup +29.3 ps, hold +1.2 ps at FF and 106.69 mW. The
+  views of release 1.1.1 in handoff/1ghz/ stay as handed off (r11); a 1 GHz grade rebuilt on this
+  machine has 1.2 ps of hold at FF, not 3.7.
+- `simtile` and `simtile_1ghz` as released: hold at FF is +4.4 ps and +3.7 ps, under the 4 to 6 ps
+  that a top's flat timing can read worse inside a block. Their ECO levels keep +6.4 and +6.1 ps,
+  since the ECO repaired hold on the extraction of its own routing.
+- Sign-off's power and drop count the macros twice (their Liberty power and the specification's
+  figures). doc/integration.rst gives the tile's power on each basis alone. The drop on either
+  basis alone has not been computed, and lies below sign-off's figures.
 
 ### RTL freeze
 
@@ -78,34 +86,35 @@ machines and dropped registers that only load a constant.
 
 ## Targets
 
-Figures at sign-off (`make signoff`): the 850 MHz grade from run r07 (release 1.0, reproduced by
-runs r08 and r10), the 1 GHz grade from run r11, unless a check is named. The limits are the same for both
-grades except the period.
+Figures at sign-off (`make signoff`) unless a check is named: the 850 MHz grade from run r07
+(release 1.0, reproduced by runs r08 and r10), the 1 GHz grade from run r11, and the ECO levels
+from runs r15 (equal to r13) and r16. The limits are the same for all levels except the period, and the ECO levels
+add the power goal.
 
-| Target | Limit | 850 MHz (r07, r08, r10) | 1 GHz (r11) | Source |
-| --- | --- | --- | --- | --- |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +43.9 ps, TNS 0 | +29.0 ps, TNS 0 | signoff slack |
-| hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +4.4 ps at FF (worst) | +3.7 ps at FF (worst) | signoff slack |
-| port budgets and port-register skew | 5% of the period or 30 ps | budgets met | budgets met | signoff clocks, sdc |
-| slew, capacitance | Liberty and SDC | no miss | no miss | signoff electrical |
-| SLVT share | at most 35% of cells | 5.0% | 9.6% | make check-vt-share |
-| cells | about 48,000 (ceiling 96,000) | 49,949 at synthesis; 55,280 placed | 49,949 at synthesis; 56,353 placed | flow/synth.tcl, placed cells without filler and taps |
-| outline | die at most 38,118 um2, aspect at most 1.5:1 | 205.200 x 185.760 um, 1.105:1 | the same | signoff goals, make check-outline |
-| site | die, pins, bump sites of release 1.0; mean insertion -40 to +10 ps of 332.4 (SS), 200.6 ps (FF) | equal; +0.0, +0.0 ps | equal; -9.9, -7.0 ps | make check-site |
-| throughput | 8,192 cycles a slice at four units | 16,384 at two units (19.3 us) | 16,384 at two units (16.4 us) | signoff goals |
-| bank read latency | equal for all 16 banks, at most 5 cycles | 4 cycles, worst stage +580.6 ps | 4 cycles, worst stage +433.7 ps | make bank-paths |
-| running-maximum compare and select | one cycle | one cycle | one cycle (same RTL) | bench |
-| static IR drop | at most 2% per rail | 1.35% VDD, 1.81% VSS | 1.24% VDD, 1.44% VSS | signoff ir |
-| routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 | signoff routing |
-| DRC, LVS | no class beyond a stock block's | pass | pass | signoff drc, lvs |
-| equivalence | proved | pass | pass | signoff equiv, rtl |
-| testbench, coverage | pass; 90% lines and branches | pass | pass (bench at 1.0 ns) | signoff bench, coverage |
-| mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 20 of 20 | pass | signoff mutants |
-| scan shift through every chain | pass | 8 chains, 1,122 shifts | pass | make scan-shift |
-| no unknown control output after reset (Icarus) | none | none | none | make xcheck |
-| clock plan | insertion at most 400 ps, skew at most 100 ps, SRAM pins 60 ps ahead to 10 ps behind the mean | 363.0 ps, 71.3 ps; every SRAM pin inside | 367.0 ps, 82.3 ps; every SRAM pin inside (41.8 to 6.9 ps ahead at SS) | make check-clock-tree |
-| hold buffers (figure only) | | 2,036 | 2,180 | final netlist |
-| power at TT (figure only) | | 90.98 mW by sign-off (62.38 mW with the macros by Liberty, 42.57 mW by the specification's figures) | 106.69 mW by sign-off (72.93 mW, 50.21 mW) | signoff power, doc/integration.rst |
+| Target | Limit | `simtile` (r07, r10) | `simtile_1ghz` (r11) | `simtile_eco1` (r13, r15) | `simtile_1ghz_eco1` (r16) | Source |
+| --- | --- | --- | --- | --- | --- | --- |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +43.9 ps, TNS 0 | +29.0 ps, TNS 0 | +43.8 ps, TNS 0 | +24.2 ps, TNS 0 | signoff slack |
+| hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +4.4 ps at FF | +3.7 ps at FF | +6.4 ps at FF | +6.1 ps at FF | signoff slack |
+| power at TT on the workload | ECO levels: at most 60 mW (850 MHz), 70 mW (1 GHz) | 90.98 mW | 106.69 mW | 52.28 mW | 61.18 mW | signoff power, goals |
+| port budgets and port-register skew | 5% of the period or 30 ps | met | met | met | met | signoff clocks, sdc |
+| slew, capacitance | Liberty and SDC | no miss | no miss | no miss | no miss | signoff electrical |
+| frozen start (ECO levels) | ports, pins, pin order, outline, placement; 20 buffers excepted | | | 0 changes | 0 changes | signoff frozen |
+| SLVT share | at most 35% of cells | 5.0% | 9.6% | 5.0% | 9.6% | make check-vt-share |
+| cells | about 48,000 (ceiling 96,000) | 55,280 placed | 56,353 placed | 55,292 placed | 56,362 placed | placed cells without filler and taps |
+| outline | die at most 38,118 um2, aspect at most 1.5:1 | 205.200 x 185.760 um, 1.105:1 | the same | the same | the same | signoff goals, make check-outline |
+| site | die, pins, bump sites of release 1.0; mean insertion -40 to +10 ps of 332.4 (SS), 200.6 ps (FF) | equal; +0.0, +0.0 ps | equal; -9.9, -7.0 ps | equal; +0.2, +0.1 ps | equal; -9.1, -6.4 ps | make check-site |
+| throughput | 8,192 cycles a slice at four units | 16,384 at two units | the same | the same | the same | signoff goals |
+| bank read latency | equal for all 16 banks, at most 5 cycles | 4 cycles, worst stage +580.6 ps | 4 cycles, +433.7 ps | 4 cycles, +580.5 ps | 4 cycles, +431.8 ps | make bank-paths |
+| static IR drop | at most 2% per rail | 1.35% VDD, 1.81% VSS | 1.24%, 1.44% | 0.65%, 0.95% | 0.55%, 0.74% | signoff ir |
+| routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | signoff routing, make check-floorplan |
+| DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass | signoff drc, lvs |
+| equivalence | proved | pass | pass | pass, to the patched RTL | pass | signoff equiv, rtl |
+| testbench, coverage | pass; 90% lines and branches | pass | pass | pass (patched RTL) | pass | signoff bench, coverage |
+| mutants | 85% over all modules, 70% in control | 26 of 30, 20 of 20 | pass | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | signoff mutants |
+| scan shift through every chain | pass | 8 chains, 1,122 shifts | pass | pass | pass | make scan-shift |
+| no unknown control output after reset (Icarus) | none | none | none | none | none | make xcheck |
+| clock plan | insertion at most 400 ps, skew at most 100 ps, SRAM pins 60 ps ahead to 10 ps behind the mean | 363.0, 71.3 ps; pins inside | 367.0, 82.3 ps; pins inside | 363.0, 71.3 ps; pins -50.1 to -8.7 ps at SS | 366.9, 81.7 ps; pins -43.6 to -5.0 ps at SS | make check-clock-tree |
+| hold buffers (figure only) | | 2,036 | 2,180 | 2,047 | 2,187 | final netlist |
 
 Sign-off items that fail stand in tb/pending with their figures; it is empty.
 
@@ -119,9 +128,10 @@ Sign-off items that fail stand in tb/pending with their figures; it is empty.
 | constraints/ | SDC by mode (func, shift) |
 | flow/ | Yosys and OpenROAD scripts, one a stage, settings by stage in flow/settings/ |
 | scripts/ | the project's own checks, the exp2 table generator, the bump sites and the LEF pin order |
-| signoff/ | sign-off configuration and locked limits of each grade (simtile, simtile_1ghz) |
+| signoff/ | sign-off configuration and locked limits of each level (simtile, simtile_1ghz, simtile_eco1, simtile_1ghz_eco1) |
+| eco/ | the RTL patch of the ECO eco1, which make applies to a copy of rtl/ |
 | doc/ | specification, interface, integration notes, design review |
-| handoff/ | the LEF abstract, Liberty at SS and FF, and the SDC of each mode, generated by `make handoff`; the 1 GHz grade's in handoff/1ghz/ |
+| handoff/ | the LEF abstract, Liberty at SS and FF, and the SDC of each mode, generated by `make handoff`; the other levels' in handoff/1ghz/, handoff/eco1/ and handoff/1ghz_eco1/ |
 | runs/ | run table, run records and pictures |
 | tests/cases/ | bad inputs that each own check must reject |
 
@@ -136,7 +146,7 @@ Python module, GNU make and Python 3, and the ASAP7 platform of OpenROAD-flow-sc
 
 | Command | Effect |
 | --- | --- |
-| `bash .ci/run` | the test command: sign-off function groups, the flow through global placement, the early sign-off run, the floorplan, outline and four-state checks |
+| `bash .ci/run` | the test command: sign-off function groups, the flow through global placement, the early sign-off run, the floorplan, outline, four-state and site checks, and the design and bench of the ECO level `simtile_eco1` |
 | `make gds THREADS=8 [GRADE=simtile_1ghz]` | every stage into build/GRADE/ (build/simtile/ by default, the 850 MHz grade): synthesis, floorplan, power grid, scan-flop swap, placement, scan stitching, clock tree, global and detailed route, ECO, finish and GDS |
 | `make handoff [GRADE=...]` | into build/GRADE/handoff/: the GDS, the final netlist with and without supplies, SPEF, the LEF abstract in port order, Liberty for SS and FF (one corner a session), and the SDC of each mode |
 | `make handoff-copy` | copies the built LEF, Liberty and SDC into handoff/, which sign-off's `rebuilt` check holds equal to the views just built |
@@ -145,6 +155,9 @@ Python module, GNU make and Python 3, and the ASAP7 platform of OpenROAD-flow-sc
 | `make check-site GRADE=simtile_1ghz` | the grade's LEF abstract against handoff/simtile.lef (die, pins, supply shapes), its bump sites against release 1.0's, and its mean register insertion against release 1.0's; `check-site-bad` must fail |
 | `make failing-classes FAILING_DB=... [CLOCK_TREE_BUILT=0]` | failing setup endpoints at SS of a stage database by path class and unit |
 | `make xcheck`, `scan-shift`, `check-vt-share`, `check-outline`, `check-clock-tree`, `bank-paths` | one own check; each has a `-bad` twin that must fail on its bad input |
+| `make signoff THREADS=8 GRADE=simtile_eco1` (or `simtile_1ghz_eco1`) | builds the grade's routed database if needed, then the ECO into build/GRADE/: the patched RTL and its synthesis, the gate stage, its extraction, the repair stage, finish, GDS and views, and signs it off |
+| `make eco-rtl GRADE=simtile_eco1` | the patched copy of rtl/ and its design description in the level's build folder |
+| `make duty` | the enable duty of every SRAM on the workload run of the RTL, in build/duty/duty.txt |
 | `make power-sources` | prints the bump sites that signoff/simtile.toml lists |
 
 A stage is redone when the hash of its inputs changes. build/ may be a link to a folder elsewhere.
