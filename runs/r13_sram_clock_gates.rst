@@ -331,7 +331,9 @@ router's log gave the same violation counts at every iteration, the same wire le
 and the same via count (553,703) as r16's, and the ECO stage's first reports (the corner report
 before repair and the SRAM pin list) equal r16's byte for byte. r17 was stopped there. So the
 route repeats on this machine, and r11 and r14's start, built from the same files at the same
-thread count in earlier sessions, read otherwise. Its cause was not found.
+thread count in earlier sessions, read otherwise. Its cause was not found. r15 to r17 ran with
+OpenROAD 26Q2 on a 15-core AMD EPYC machine; the records of r09, r11 and r14 do not name the tool
+version or the machine, so the two settings cannot be compared.
 
 ``signoff run signoff/simtile_1ghz.toml -j 7`` on r16's start (the 1 GHz grade as rebuilt here),
 with ``--only drc,lvs`` once ``make build/simtile_1ghz/simtile.gds`` had made its GDS (the ECO level
