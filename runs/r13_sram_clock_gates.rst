@@ -257,7 +257,8 @@ then read +29.3 ps of setup at SS and -5.2 ps of hold at FF, which are r09's fig
 read +28.9 and -5.4 ps. The grade's ECO then took the same two SRAM clock buffers under the same
 names, and found 165 hold endpoints (r11: 166), inserted 134 hold buffers (138) and routed 269
 nets again (277). The start's final report reads +29.3 ps of setup at SS and +1.2 ps of hold at FF
-(r11: +29.0 and +3.7 ps), with 56,349 placed cells (56,353). Its views differ from handoff/1ghz/:
+(r11: +29.0 and +3.7 ps), with 56,349 placed cells (56,353). These are the final figures of r09
+(release 1.1) too, whose route r16's repeats, though r09 had no SRAM clock buffers from the ECO. Its views differ from handoff/1ghz/:
 
 - the LEF abstract in the top edge of its nine layer obstructions (184.067 um against 184.115 um);
   the pins are equal;
