@@ -28,7 +28,7 @@
        .addr(bank_addr),
 --- a/rtl/simtile_lse_unit.sv
 +++ b/rtl/simtile_lse_unit.sv
-@@ -473,6 +473,7 @@
+@@ -477,6 +477,7 @@
    // amax history and scales
    simtile_amax_history u_history (
      .clk(clk),
@@ -36,7 +36,7 @@
      .rst_n(rst_n),
      .load_valid(group_start),
      .load_set(start_set),
-@@ -871,6 +872,7 @@
+@@ -875,6 +876,7 @@
  
    simtile_sram_256x64 u_row_state (
      .clk(clk),
@@ -44,7 +44,7 @@
      .ce(row_memory_enable),
      .we(row_memory_write),
      .addr(row_memory_address),
-@@ -941,6 +943,7 @@
+@@ -947,6 +949,7 @@
  
    simtile_sram_128x64 u_column_partial (
      .clk(clk),

@@ -373,11 +373,17 @@ module simtile
   );
 
   // the operand register holds, four cycles after the sequencer's address
-  // register, the word that the addressed bank returned
+  // register, the word that the addressed bank returned; a read whose window a
+  // reset cut is not checked, since the reset clears the word on its way
+  if (BANK_READ_LATENCY != 4) begin : g_read_window_check
+    $error("the read-latency assertions look back over four cycles of reset");
+  end
+
   for (genvar j = 0; j < 4; j++) begin : g_read_latency
     for (genvar p = 0; p < DOT_ROWS; p++) begin : g_row_port
       a_nw: assert property (@(posedge clk) disable iff (!rst_sync_n)
-        !$past(rd_valid && !rd_buffer && 2'(rd_a_bank + 2'(p)) == 2'(j), BANK_READ_LATENCY)
+        !($past(rst_sync_n, 1) && $past(rst_sync_n, 2) && $past(rst_sync_n, 3) && $past(rst_sync_n, 4))
+        || !$past(rd_valid && !rd_buffer && 2'(rd_a_bank + 2'(p)) == 2'(j), BANK_READ_LATENCY)
         || (op_valid
             && op_k == $past(rd_k, BANK_READ_LATENCY)
             && $past(u_quadrant_nw.bank_ce[j], BANK_READ_LATENCY - 1)
@@ -385,7 +391,8 @@ module simtile
             && $past(u_quadrant_nw.bank_addr, BANK_READ_LATENCY - 1) == $past(rd_a_addr, BANK_READ_LATENCY)
             && a_operand[p] == $past(u_quadrant_nw.bank_rdata[j], BANK_READ_LATENCY - 2)));
       a_sw: assert property (@(posedge clk) disable iff (!rst_sync_n)
-        !$past(rd_valid && rd_buffer && 2'(rd_a_bank + 2'(p)) == 2'(j), BANK_READ_LATENCY)
+        !($past(rst_sync_n, 1) && $past(rst_sync_n, 2) && $past(rst_sync_n, 3) && $past(rst_sync_n, 4))
+        || !$past(rd_valid && rd_buffer && 2'(rd_a_bank + 2'(p)) == 2'(j), BANK_READ_LATENCY)
         || (op_valid
             && op_k == $past(rd_k, BANK_READ_LATENCY)
             && $past(u_quadrant_sw.bank_ce[j], BANK_READ_LATENCY - 1)
@@ -396,7 +403,8 @@ module simtile
 
     for (genvar p = 0; p < DOT_COLS; p++) begin : g_col_port
       a_ne: assert property (@(posedge clk) disable iff (!rst_sync_n)
-        !$past(rd_valid && !rd_buffer && 2'(rd_b_bank + 2'(p)) == 2'(j), BANK_READ_LATENCY)
+        !($past(rst_sync_n, 1) && $past(rst_sync_n, 2) && $past(rst_sync_n, 3) && $past(rst_sync_n, 4))
+        || !$past(rd_valid && !rd_buffer && 2'(rd_b_bank + 2'(p)) == 2'(j), BANK_READ_LATENCY)
         || (op_valid
             && op_k == $past(rd_k, BANK_READ_LATENCY)
             && $past(u_quadrant_ne.bank_ce[j], BANK_READ_LATENCY - 1)
@@ -404,7 +412,8 @@ module simtile
             && $past(u_quadrant_ne.bank_addr, BANK_READ_LATENCY - 1) == $past(rd_b_addr, BANK_READ_LATENCY)
             && b_operand[p] == $past(u_quadrant_ne.bank_rdata[j], BANK_READ_LATENCY - 2)));
       a_se: assert property (@(posedge clk) disable iff (!rst_sync_n)
-        !$past(rd_valid && rd_buffer && 2'(rd_b_bank + 2'(p)) == 2'(j), BANK_READ_LATENCY)
+        !($past(rst_sync_n, 1) && $past(rst_sync_n, 2) && $past(rst_sync_n, 3) && $past(rst_sync_n, 4))
+        || !$past(rd_valid && rd_buffer && 2'(rd_b_bank + 2'(p)) == 2'(j), BANK_READ_LATENCY)
         || (op_valid
             && op_k == $past(rd_k, BANK_READ_LATENCY)
             && $past(u_quadrant_se.bank_ce[j], BANK_READ_LATENCY - 1)

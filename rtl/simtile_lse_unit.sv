@@ -35,6 +35,10 @@ module simtile_lse_unit
 
   localparam logic [31:0] MINUS_INFINITY = FP32_NEG_INF;
   localparam logic [63:0] FRESH_STATE = {FP32_NEG_INF, 32'd0};
+
+  function automatic logic [31:0] canonical_maximum(logic [31:0] value);
+    return (value[30:23] == 8'hFF && value[22:0] != 23'd0) ? FP32_NAN : value;
+  endfunction
   localparam logic [4:0]  LAST_ROW_GROUP = 5'(ROW_GROUPS - 1);
   localparam logic [4:0]  LAST_COL_GROUP = 5'(COL_GROUPS - 1);
   localparam logic [ROW_INDEX-1:0] LAST_ROW = ROW_INDEX'(ROWS - 1);
@@ -898,7 +902,9 @@ module simtile_lse_unit
     row_response_row <= row_load_row;
   end
 
-  assign row_load_word = row_response_fresh ? FRESH_STATE : row_memory_rdata;
+  // a host-written nan maximum loads as the canonical nan, which it stays; the sum loads as written
+  assign row_load_word = row_response_fresh ? FRESH_STATE
+                       : {canonical_maximum(row_memory_rdata[63:32]), row_memory_rdata[31:0]};
 
   // column partial port: initialization, pass loads, write-back
   logic        column_memory_enable;
@@ -966,7 +972,8 @@ module simtile_lse_unit
     column_response_column <= column_load_column;
   end
 
-  assign column_load_word = column_response_fresh ? FRESH_STATE : column_memory_rdata;
+  assign column_load_word = column_response_fresh ? FRESH_STATE
+                          : {canonical_maximum(column_memory_rdata[63:32]), column_memory_rdata[31:0]};
 
   // state register writes: loads, the new maximum at the first step, and merge results
   logic pick_row_first;
@@ -1094,7 +1101,7 @@ module simtile_lse_unit
   end
 
   // properties
-  assert property (@(posedge clk) disable iff (!rst_n) !$past(y_valid && y_column != LAST_COL) || (y_valid && y_row == $past(y_row) && y_column == $past(y_column) + 1'b1))
+  assert property (@(posedge clk) disable iff (!rst_n) !$past(rst_n) || !$past(y_valid && y_column != LAST_COL) || (y_valid && y_row == $past(y_row) && y_column == $past(y_column) + 1'b1))
     else $error("running maximum missed a back-to-back logit of its row");
   assert property (@(posedge clk) disable iff (!rst_n) 32'($countones({row_initialize, row_read, row_writeback_grant})) <= 1)
     else $error("two accesses meet on the row state port");
