@@ -208,7 +208,7 @@ $(OUT)/10_detail_route.spef: $(OUT)/hash/10_extract
 
 ECO_INPUTS := flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/finish.tcl $(POST_PLACE)
 $(OUT)/hash/10_eco: $(OUT)/10_detail_route.odb $(OUT)/10_detail_route.spef $(ECO_INPUTS) \
-                    $(call level_inputs,$(ECO_INPUTS) $(STAGE_SETTINGS)) $(if $(DERIVATIVE),flow/eco1_common.tcl) \
+                    $(call level_inputs,$(ECO_INPUTS) $(STAGE_SETTINGS)) \
                     FORCE
 	$(hash_inputs)
 

@@ -81,117 +81,216 @@ puts $report "$sram_fixes buffers to add"
 close $report
 puts [exec cat $reports/10_eco_srams.txt]
 
-# a database that misses nothing passes unchanged
-set misses [expr {$sram_fixes + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-foreach corner $corners {
-  if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} {
-    incr misses
+# register clock pins with a slow edge at SS on the extracted wires. The tree
+# builder can hang a register straight on an upper tree net far from its
+# driver; such a register moves to the nearest leaf net of its own branch,
+# behind the same clock gate, ahead of the repair.
+proc clock_branch_root {net} {
+  set inverted 0
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^(BUF|INV)} [$master getName]]} {
+      break
+    }
+    if {[string match INV* [$master getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set input {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq {}} {
+      break
+    }
+    set net $input
   }
-  if {$eco_setup_margin ne {} && [sta::worst_slack_scene [sta::find_scene $corner] max] < 0} {
-    incr misses
-  }
-}
-if {!$misses} {
-  puts "10_eco: no setup, hold, slew or capacitance miss, the routed database passes unchanged"
-  write_db $out/10_eco.odb
-  exit
+  return [list [$net getName] $inverted]
 }
 
-# cells as they stand, to find what the repair adds, resizes or moves
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+set slow_clock_pins {}
+set scene [list [sta::find_scene SS]]
+foreach pin [get_pins -hierarchical */CLK] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![regexp $eco_register_pattern [[[$iterm getInst] getMaster] getName]]} {
+    continue
+  }
+  set slew 0.0
+  foreach edge {rise fall} {
+    set slew [expr {max($slew, [[lindex [$pin vertices] 0] slew_scenes_string $edge $scene max 0 3])}]
+  }
+  if {$slew > $eco_clock_slew_limit} {
+    lappend slow_clock_pins [list $iterm $slew]
+  }
 }
 
-# repair on the extracted wires, then legalize with the untouched cells held.
-# The SRAM clock buffers go in first, beside the driver of the pin's net, so
-# that the hold repair times the macros' inputs on the later clock.
-global_route -start_incremental
-set added 0
 set dbu [$block getDbUnitsPerMicron]
-foreach entry $sram_plan {
-  lassign $entry pin count
-  for {set index 0} {$index < $count} {incr index} {
-    lassign [[[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst] getLocation] x y
-    incr added
-    insert_buffer -buffer_cell $eco_sram_buffer -load_pins [list $pin] \
-      -buffer_name eco_sram_clock_buffer_$added -net_name eco_sram_clock_$added \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+set leaves {}
+if {[llength $slow_clock_pins]} {
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp $eco_clock_leaf_pattern [[$driver getInst] getName]]} {
+      dict lappend leaves [clock_branch_root $net] $net
+    }
   }
 }
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $max_utilization
-if {$eco_setup_margin ne {}} {
-  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+set clock_moves {}
+set report [open $reports/10_eco_clock_slew.txt w]
+puts $report "[llength $slow_clock_pins] register clock pins over $eco_clock_slew_limit ps at SS"
+foreach entry $slow_clock_pins {
+  lassign $entry iterm slew
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  set root [clock_branch_root $old]
+  lassign [$inst getLocation] x y
+  set best {}
+  if {[dict exists $leaves $root]} {
+    foreach net [dict get $leaves $root] {
+      if {$net eq $old} {
+        continue
+      }
+      foreach sink [$net getITerms] {
+        lassign [[$sink getInst] getLocation] sink_x sink_y
+        set distance [expr {(abs($sink_x - $x) + abs($sink_y - $y)) / double($dbu)}]
+        if {$best eq {} || $distance < [lindex $best 1]} {
+          set best [list $net $distance]
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    puts $report [format "%s: %.1f ps from %s, no other leaf behind %s, left as it is" [$inst getName] $slew \
+      [$old getName] [lindex $root 0]]
+    continue
+  }
+  lassign $best net distance
+  lappend clock_moves [list $iterm $net]
+  puts $report [format "%s: %.1f ps from %s, to %s behind %s, %.1f um from its nearest pin" [$inst getName] $slew \
+    [$old getName] [$net getName] [lindex $root 0] $distance]
 }
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+close $report
+puts [exec cat $reports/10_eco_clock_slew.txt]
 
-# hold buffers can drive slow edges into long scan enable branches. A net
-# that they split keeps its routed wires, so its global route misses the new
-# pin and repair_design would stop on it (RSZ-0074); this pass estimates
-# from placement instead.
-estimate_parasitics -placement
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $max_utilization
+# a database that misses nothing, within the margins, passes unchanged
+set misses [expr {$sram_fixes + [llength $clock_moves] + [sta::max_slew_violation_count] \
+                  + [sta::max_capacitance_violation_count]}]
+foreach corner $corners {
+  if {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12 < $eco_hold_margin} {
+    incr misses
+  }
+  if {$eco_setup_margin ne {} && [sta::worst_slack_scene [sta::find_scene $corner] max] * 1e12 < $eco_setup_margin} {
+    incr misses
+  }
+}
 proc unchanged {inst} {
   set name [$inst getName]
   return [expr {[dict exists $::before $name]
                 && [dict get $::before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
 }
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
 
-# the wires of every net on a new, resized or moved cell are routed again
-set changed 0
-set nets {}
-foreach inst [$block getInsts] {
-  if {[unchanged $inst]} {
-    continue
+if {!$misses} {
+  puts "10_eco: no setup, hold, slew, capacitance or clock pin miss within the margins, the routed database passes unchanged"
+} else {
+  # cells as they stand, to find what the repair adds, resizes or moves
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+
+  # repair on the extracted wires, then legalize with the untouched cells held.
+  # The SRAM clock buffers go in first, beside the driver of the pin's net, so
+  # that the hold repair times the macros' inputs on the later clock.
+  global_route -start_incremental
+  set added 0
+  foreach entry $sram_plan {
+    lassign $entry pin count
+    for {set index 0} {$index < $count} {incr index} {
+      lassign [[[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst] getLocation] x y
+      incr added
+      insert_buffer -buffer_cell $eco_sram_buffer -load_pins [list $pin] \
+        -buffer_name eco_sram_clock_buffer_$added -net_name eco_sram_clock_$added \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
   }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set moved_nets {}
+  foreach entry $clock_moves {
+    lassign $entry iterm net
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    dict set moved_nets [$old getName] $old
+    dict set moved_nets [$net getName] $net
   }
-}
-puts "10_eco: $changed cells added, resized or moved, [dict size $nets] nets to route again"
-global_route -end_incremental
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $max_utilization
+  if {$eco_setup_margin ne {}} {
+    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 
-# the router can find an untouched pin beside a new cell without access
-# (DRT-1231) and stop. That pin's net then loses its wires and the route runs
-# again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
+  # hold buffers can drive slow edges into long scan enable branches. A net
+  # that they split keeps its routed wires, so its global route misses the new
+  # pin and repair_design would stop on it (RSZ-0074); this pass estimates
+  # from placement instead.
+  estimate_parasitics -placement
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $max_utilization
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
   }
-  if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-    error $message
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
-  set net [[$block findITerm $pin] getNet]
-  puts "10_eco: $pin has no access point, [$net getName] is routed again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+  # the wires of every net on a new, resized or moved cell are routed again
+  set changed 0
+  set nets $moved_nets
+  foreach inst [$block getInsts] {
+    if {[unchanged $inst]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
   }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "10_eco: $changed cells added, resized or moved, [dict size $nets] nets to route again"
+  global_route -end_incremental
+
+  # the router can find an untouched pin beside a new cell without access
+  # (DRT-1231) and stop. That pin's net then loses its wires and the route runs
+  # again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+      error $message
+    }
+    set net [[$block findITerm $pin] getNet]
+    puts "10_eco: $pin has no access point, [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  check_placement -verbose
 }
-check_placement -verbose
 write_db $out/10_eco.odb

@@ -5,6 +5,13 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_route_attempts 4
 
+# a register clock pin slower than this at SS moves to the nearest leaf net of
+# its branch, below sign-off's 60 ps at TT. The tree builder hung one register
+# of the derivative 120 um from an upper tree net, 79.6 ps at SS (run r20).
+set eco_clock_slew_limit 50.0
+set eco_clock_leaf_pattern {^clkbuf_leaf_}
+set eco_register_pattern {^(DFF|SDF)}
+
 # setup repair on the extracted wires, in ps of margin, or none. The 850 MHz
 # grade leaves the routed database with tens of ps to spare and needs none;
 # the 1 GHz grade ended its first global route 5 ps short on the LSE
