@@ -41,7 +41,8 @@ The pins of the LEF abstract follow the order of this table.
      - 1
      - west
      -
-     - 0 in ``func``, 1 in ``shift``. Opens all clock gates and selects the scan path
+     - 0 in ``func``, 1 in ``shift``. Opens all clock gates and selects the scan path. The
+       function is not defined while it is high
    * - ``scan_in``
      - in
      - 8
@@ -83,7 +84,8 @@ The pins of the LEF abstract follow the order of this table.
      - 1
      - east
      - 0
-     - the word is a record header
+     - the word is a record header. 0 after reset until the first result word, and afterwards
+       defined only while ``res_valid`` is high
    * - ``res_data``
      - out
      - 64
@@ -490,7 +492,8 @@ and its payload is skipped.
    * - [31:0]
      - bits [31:0] of the offending word
 
-The offending word of a TRUNCATED record is the header of the packet that was cut. The decoder holds
+The offending word of a TRUNCATED record is the header of the packet that was cut. That of a
+MISSING_HEADER record is the first word of the run that it drops. The decoder holds
 the load link until its error record has a FIFO word.
 
 

@@ -1018,8 +1018,8 @@ The clock gates are ``ICGx1_ASAP7_75t_R`` behind ``simtile_clock_gate``, with th
 by ``scan_en`` so that all gates are open in shift. Gates serve each dot-product unit, the scale
 registers, each quadrant's registers, the LSE stages and the FIFO. There are 82 gates at 1 x 2 and
 89 at 2 x 2, of which 35 are in the FIFO and 12 in the quadrants at either size. Each gate is
-enabled while its registers hold or receive data of a pass, a load write or a FIFO word, and a
-disabled gate only holds values that are not used. Gating does not change any result.
+the load enable of its registers, which hold their value while it is disabled. In ``func`` gating
+changes no result. The function is not defined while ``scan_en`` is high.
 
 From release 1.2 each SRAM clock pin is gated as well, by an ``ICGx8DC_ASAP7_75t_L`` enabled by
 the macro's ``ce`` (see SRAM clock gating and ECO levels).
