@@ -58,7 +58,10 @@
       "+test=backpressure +seed=3",
       "+test=gaps +seed=4",
       "+test=special +seed=5",
-      "+test=errors +seed=6"
+      "+test=errors +seed=6",
+      "+test=state_nan +seed=7",
+      "+test=state_subnormal +seed=8",
+      "+test=reset_in_slice +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -94,6 +94,7 @@ module simtile_tb;
   longint first_logit_cycle [int];
   int logit_records [int];
   int column_records [int];
+  int row_records [int];
 
   // pass slots, from logit records that find the result link idle
   longint slot_cycle [int][int];
@@ -116,6 +117,12 @@ module simtile_tb;
   int reset_record_word;
   int reset_record_count;
   int reset_length;
+  int resets_held;
+  int last_reset_cycles;
+
+  // record payloads that a test states on its own, next to the model's
+  logic [63:0] stated_payload [longint];
+  int stated_checks;
 
   simtile_stimulus stimulus;
 
@@ -131,6 +138,10 @@ module simtile_tb;
 
   function automatic string describe(logic [63:0] header);
     return $sformatf("type %0h tag %0d index %0d", header[63:60], header[59:52], header[51:44]);
+  endfunction
+
+  function automatic longint record_key(logic [3:0] kind, int tag, int index);
+    return (longint'(kind) << 16) | (longint'(tag) << 8) | longint'(index);
   endfunction
 
   function automatic int record_length_of(logic [3:0] kind);
@@ -173,6 +184,22 @@ module simtile_tb;
     end
   endtask
 
+  // a stated payload holds both the design and the model
+  task automatic check_stated(record_t expected);
+    longint key;
+    key = record_key(record_word[0][63:60], int'(record_word[0][59:52]), int'(record_word[0][51:44]));
+    if (!stated_payload.exists(key) || record_length != 2) begin
+      return;
+    end
+    stated_checks++;
+    if (record_word[1] !== stated_payload[key]) begin
+      fail($sformatf("record %s carries %h, the test states %h", describe(record_word[0]), record_word[1], stated_payload[key]));
+    end
+    if (expected.word[0] === record_word[0] && expected.word[1] !== stated_payload[key]) begin
+      fail($sformatf("the model gives %h for record %s, the test states %h", expected.word[1], describe(record_word[0]), stated_payload[key]));
+    end
+  endtask
+
   // record checks
   task automatic complete_record();
     record_t expected;
@@ -201,11 +228,15 @@ module simtile_tb;
     if (kind == REC_COL_LSE) begin
       column_records[int'(record_word[0][59:52])]++;
     end
+    if (kind == REC_ROW_LSE) begin
+      row_records[int'(record_word[0][59:52])]++;
+    end
     if (model.compute_queue.size() == 0) begin
       fail($sformatf("unexpected record, %s", describe(record_word[0])));
       return;
     end
     expected = model.compute_queue.pop_front();
+    check_stated(expected);
     if (int'(expected.length) != record_length) begin
       fail($sformatf("record %s, expected %s", describe(record_word[0]), describe(expected.word[0])));
       return;
@@ -260,6 +291,19 @@ module simtile_tb;
     end
   endtask
 
+  // the tile is held from here, so the records still due are lost
+  task automatic clear_after_reset();
+    if (ever_reset && record_fill > 0) begin
+      records_cut++;
+      $display("record %s cut by reset after %0d words", describe(record_word[0]), record_fill);
+    end
+    model.flush();
+    record_fill = 0;
+    stall_pending = 0;
+    ever_reset = 1;
+    resets_held++;
+  endtask
+
   task automatic start_reset(int length);
     rst_n <= 1'b0;
     reset_hold = length;
@@ -282,22 +326,21 @@ module simtile_tb;
       end
       // the two synchronizer flops let three edges pass before the tile is held
       if (reset_low_edges == 4) begin
-        if (ever_reset && record_fill > 0) begin
-          records_cut++;
-          $display("record %s cut by reset after %0d words", describe(record_word[0]), record_fill);
-        end
-        model.flush();
-        record_fill = 0;
-        stall_pending = 0;
-        ever_reset = 1;
+        clear_after_reset();
       end
-      if (reset_low_edges >= 4 && (ld_ready !== 1'b0 || res_valid !== 1'b0)) begin
+      if (reset_low_edges >= 3 && (ld_ready !== 1'b0 || res_valid !== 1'b0)) begin
         fail($sformatf("ld_ready %b res_valid %b while in reset", ld_ready, res_valid));
       end
     end else begin
       reset_high_edges++;
       if (reset_low_edges > 0) begin
         resets_done++;
+        last_reset_cycles = reset_low_edges;
+      end
+
+      // a reset of two or three cycles has cleared the tile by the first edge that samples rst_n high
+      if (reset_low_edges > 0 && reset_low_edges < 4) begin
+        clear_after_reset();
       end
       reset_low_edges = 0;
       if (ever_reset && reset_high_edges <= 3 && (ld_ready !== 1'b0 || res_valid !== 1'b0)) begin
@@ -429,7 +472,9 @@ module simtile_tb;
   endtask
 
   task automatic wait_held();
-    while (rst_n || reset_low_edges < 4) begin
+    int held_before;
+    held_before = resets_held;
+    while ((rst_n || reset_low_edges < 4) && resets_held == held_before) begin
       @(negedge clk);
     end
   endtask
@@ -938,6 +983,181 @@ module simtile_tb;
     end
   endtask
 
+  task automatic expect_stated(int count);
+    if (stated_checks != count) begin
+      fail($sformatf("%0d records checked against stated payloads, %0d expected", stated_checks, count));
+    end
+    $display("%0d LSE records matched their stated payloads", stated_checks);
+  endtask
+
+  // host-written nan maxima of both signs and several payloads, in the row state and the column partials
+  task automatic run_state_nan();
+    logic [31:0] maxima [6];
+    logic [31:0] sums [3];
+    logic [63:0] rows [$];
+    logic [63:0] columns [$];
+    int row_block;
+    int col_block;
+    int tag;
+    arm_watchdog(SLICE_CYCLES + 20000);
+    maxima = '{32'hFFC00001, 32'h7F800001, 32'hFFFFFFFF, 32'h7FC00001, 32'hFFC00000, 32'h7FFFFFFF};
+    sums = '{32'h3F800000, 32'h40000000, 32'h42C80000};
+    row_block = stimulus.pick(0, 7);
+    col_block = stimulus.pick(0, 3);
+    start_up();
+    stimulus.send_config(fp32_of(1.4426950408889634 / 0.2));
+    stimulus.fill_history(row_block * 32, 32, 131);
+    stimulus.send_history(row_block * 32, 32);
+    for (int n = 0; n < 32; n++) begin
+      rows.push_back({maxima[n % 6], sums[n % 3]});
+      columns.push_back({maxima[(n + 3) % 6], sums[(n + 1) % 3]});
+    end
+    stimulus.send_state(MEM_ROW_STATE, row_block * 32, rows);
+    stimulus.send_state(MEM_COL_PARTIAL, col_block * 32, columns);
+    stimulus.fill_operands(PROFILE_NORMAL);
+    stimulus.send_operands();
+    tag = stimulus.send_descriptor(row_block, col_block, ROW_LAST | COL_LAST);
+
+    // a nan state gives the canonical nan as maximum, and the merge then gives it as sum
+    for (int n = 0; n < 32; n++) begin
+      stated_payload[record_key(REC_ROW_LSE, tag, row_block * 32 + n)] = {CANONICAL_NAN, CANONICAL_NAN};
+      stated_payload[record_key(REC_COL_LSE, tag, col_block * 32 + n)] = {CANONICAL_NAN, CANONICAL_NAN};
+    end
+    wait_drained();
+    expect_stated(64);
+  endtask
+
+  // subnormal and zero maxima against logits that are all zeros, at a temperature of +0 and then of -0
+  task automatic run_state_subnormal();
+    localparam logic [31:0] STATE_SUM = 32'h40000000;
+    logic [31:0] maxima [6];
+    logic [31:0] temperatures [2];
+    logic [63:0] rows [$];
+    logic [63:0] columns [$];
+    int row_block [2];
+    int col_block [2];
+    int tags [2];
+    logic [31:0] sum_after;
+    arm_watchdog(2 * SLICE_CYCLES + 20000);
+    maxima = '{32'h807FFFFF, 32'h80000001, 32'h007FFFFF, 32'h00000001, 32'h80000000, 32'h00000000};
+    temperatures = '{32'h00000000, 32'h80000000};
+    row_block[0] = stimulus.pick(0, 7);
+    row_block[1] = (row_block[0] + stimulus.pick(1, 7)) % 8;
+    col_block[0] = stimulus.pick(0, 3);
+    col_block[1] = (col_block[0] + stimulus.pick(1, 3)) % 4;
+    start_up();
+
+    // the state of both slices goes first, because initialization waits for compute to be idle
+    for (int n = 0; n < 2; n++) begin
+      stimulus.fill_history(row_block[n] * 32, 32, 131);
+      stimulus.send_history(row_block[n] * 32, 32);
+      rows.delete();
+      columns.delete();
+      for (int k = 0; k < 32; k++) begin
+        rows.push_back({maxima[(k + n) % 6], STATE_SUM});
+        columns.push_back({maxima[(k + n + 3) % 6], STATE_SUM});
+      end
+      stimulus.send_state(MEM_ROW_STATE, row_block[n] * 32, rows);
+      stimulus.send_state(MEM_COL_PARTIAL, col_block[n] * 32, columns);
+    end
+
+    // the second temperature follows the first descriptor, which keeps its own
+    for (int n = 0; n < 2; n++) begin
+      stimulus.send_config(temperatures[n]);
+      stimulus.fill_operands(PROFILE_NORMAL);
+      stimulus.send_operands();
+      tags[n] = stimulus.send_descriptor(row_block[n], col_block[n], ROW_LAST | COL_LAST);
+    end
+
+    // every logit ties with the written maximum, which therefore stays as written; each of the
+    // 32 terms of a row or column is then exp2(0) = 1, on top of the written sum of 2
+    sum_after = fp32_of(2.0 + 32.0);
+    for (int n = 0; n < 2; n++) begin
+      for (int k = 0; k < 32; k++) begin
+        stated_payload[record_key(REC_ROW_LSE, tags[n], row_block[n] * 32 + k)] = {maxima[(k + n) % 6], sum_after};
+        stated_payload[record_key(REC_COL_LSE, tags[n], col_block[n] * 32 + k)] = {maxima[(k + n + 3) % 6], sum_after};
+      end
+    end
+    wait_drained();
+    expect_stated(128);
+  endtask
+
+  // resets of two, three and four cycles, each while a slice's passes read the banks and each
+  // followed by a start packet in the first cycle after it, then a slice checked whole
+  task automatic run_reset_in_slice();
+    int tag;
+    int row_block;
+    int col_block;
+    int logits_before;
+    int blocks [2];
+    longint due;
+    arm_watchdog(2 * SLICE_CYCLES + 40000);
+    start_up();
+    for (int n = 0; n < 3; n++) begin
+      stimulus.send_config(fp32_of(1.4426950408889634 / 0.15));
+
+      // the three-cycle reset falls in a slice of buffer 1, behind a whole slice of buffer 0
+      if (n == 1) begin
+        blocks[0] = stimulus.pick(0, 7);
+        blocks[1] = (blocks[0] + stimulus.pick(1, 7)) % 8;
+        for (int k = 0; k < 2; k++) begin
+          stimulus.fill_history(blocks[k] * 32, 32, 131);
+          stimulus.send_history(blocks[k] * 32, 32);
+        end
+        for (int k = 0; k < 2; k++) begin
+          stimulus.fill_operands(PROFILE_NORMAL);
+          stimulus.send_operands();
+          tag = stimulus.send_descriptor(blocks[k], stimulus.pick(0, 3), ROW_FIRST | ROW_LAST | COL_FIRST | COL_LAST);
+        end
+      end else begin
+        tag = stimulus.load_slice(stimulus.pick(0, 7), stimulus.pick(0, 3), ROW_FIRST | ROW_LAST | COL_FIRST | COL_LAST, PROFILE_NORMAL);
+      end
+      wait_sent();
+
+      // the first logit record shows the passes running, and the reset lands within the next row group
+      due = cycle + SLICE_CYCLES + 2 * 32 * COL_GROUP_COUNT + 500;
+      while (!logit_records.exists(tag) && cycle < due) begin
+        @(negedge clk);
+      end
+      if (!logit_records.exists(tag)) begin
+        fail($sformatf("slice %0d sent no logit record before its reset", tag));
+        return;
+      end
+      wait_cycles(stimulus.pick(0, 32 * COL_GROUP_COUNT - 1));
+      logits_before = logit_records[tag];
+      $display("reset of %0d cycles in slice %0d, %0d cycles after its descriptor", n + 2, tag, cycle + 2 - descriptor_cycle[tag]);
+
+      // a hold count of n + 1 keeps rst_n low at n + 2 edges
+      begin_reset(n + 1, 0);
+      start_up();
+      wait_released();
+      if (last_reset_cycles != n + 2) begin
+        fail($sformatf("rst_n was low for %0d cycles, not %0d", last_reset_cycles, n + 2));
+      end
+      wait_cycles(4 * 32 * COL_GROUP_COUNT);
+      if (logit_records[tag] != logits_before) begin
+        fail($sformatf("slice %0d sent logit records after its reset", tag));
+      end
+    end
+
+    // a whole slice after the resets, from written state
+    stimulus.send_config(fp32_of(1.4426950408889634 / 0.4));
+    row_block = stimulus.pick(0, 7);
+    col_block = stimulus.pick(0, 3);
+    stimulus.fill_history(row_block * 32, 32, 131);
+    stimulus.send_history(row_block * 32, 32);
+    stimulus.send_random_state(MEM_ROW_STATE, row_block * 32, -1, -1);
+    stimulus.send_random_state(MEM_COL_PARTIAL, col_block * 32, -1, -1);
+    stimulus.fill_operands(PROFILE_NORMAL);
+    stimulus.send_operands();
+    tag = stimulus.send_descriptor(row_block, col_block, ROW_LAST | COL_LAST);
+    wait_drained();
+    if (logit_records[tag] != 32 || row_records[tag] != 32 || column_records[tag] != 32) begin
+      fail($sformatf("slice %0d after the resets sent %0d logit, %0d row and %0d column records", tag,
+                     logit_records[tag], row_records[tag], column_records[tag]));
+    end
+  endtask
+
   task automatic finish_run();
     wait_drained();
     wait_cycles(300);
@@ -1005,6 +1225,9 @@ module simtile_tb;
     reset_record_word = 0;
     reset_record_count = 0;
     reset_length = 8;
+    resets_held = 0;
+    last_reset_cycles = 0;
+    stated_checks = 0;
     rst_n = 0;
     scan_en = 0;
     scan_in = 0;
@@ -1038,6 +1261,9 @@ module simtile_tb;
       "gaps": run_gaps();
       "special": run_special();
       "errors": run_errors();
+      "state_nan": run_state_nan();
+      "state_subnormal": run_state_subnormal();
+      "reset_in_slice": run_reset_in_slice();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
