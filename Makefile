@@ -86,7 +86,7 @@ export REPORT_DIR := $(OUT)/reports
 export LIB_DIR := $(OUT)/lib
 
 .PHONY: all synth floorplan pdn swap global_place place scan cts global_route detail_route eco finish gds handoff ci-place libs \
-        check-floorplan check-floorplan-bad power-sources xcheck xcheck-bad scan-shift scan-shift-bad \
+        check-floorplan check-floorplan-bad check-chains-bad power-sources xcheck xcheck-bad scan-shift scan-shift-bad \
         check-vt-share check-outline check-clock-tree bank-paths \
         check-vt-share-bad check-outline-bad check-clock-tree-bad bank-paths-bad check-site check-site-bad \
         failing-classes hold-estimate-error placed-drop placed-drop-bad congestion-map signoff clean FORCE
@@ -292,6 +292,18 @@ check-floorplan-bad: $(STAGES)/5_global_place.odb $(STAGES)/2_floorplan.odb
 	fi
 	grep "^FAIL" $(OUT)/logs/check_floorplan_bad.log
 	grep -q "^FAIL wires_below_m8" $(OUT)/logs/check_floorplan_bad.log
+
+# the check must reject a stitched database with a chain cut at its first flop
+check-chains-bad: $(STAGES)/7_scan.odb $(STAGES)/2_floorplan.odb
+	PLACED_DB=$< BAD_DB=$(OUT)/chains_bad.odb $(OPENROAD) -no_init -exit tests/cases/chains_bad.tcl \
+	  2>&1 | tee $(OUT)/logs/chains_bad.log
+	if FLOORPLAN_DB=$(STAGES)/2_floorplan.odb CHECKED_DB=$(OUT)/chains_bad.odb $(OPENROAD) -no_init -exit \
+	    scripts/check_floorplan.tcl > $(OUT)/logs/check_chains_bad.log 2>&1; then \
+	  echo "check_floorplan passed a cut chain"; exit 1; \
+	fi
+	grep "^FAIL" $(OUT)/logs/check_chains_bad.log
+	grep -q "^FAIL chains:" $(OUT)/logs/check_chains_bad.log
+	grep -q "^FAIL chain_flops:" $(OUT)/logs/check_chains_bad.log
 
 # four-state simulation from reset in Icarus, and its failure on a netlist with a cut register input
 XCHECK_NETLIST ?= $(OUT)/11_final.v

@@ -3,6 +3,7 @@ set placed_file $::env(CHECKED_DB)
 source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
 source flow/settings/scan.tcl
+source flow/settings/stitch.tcl
 source scripts/check_common.tcl
 
 proc area {block box} {
@@ -253,39 +254,89 @@ foreach bterm [$block getBTerms] {
 }
 judge wires_below_m8 [expr {$high == 0}] "$high signal nets or pins above M7"
 
-# scan chains, once stitched: each chain starts at a scan input port and
-# reaches a scan flop's SI, through buffers at most
-proc reaches_scan_input {net} {
+# scan chains, once stitched: each runs from its scan input port through
+# buffers to a scan flop's SI, from each flop's QN to the next SI, and from the
+# last QN to its scan output port
+proc scan_loads {net} {
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend loads [list port [$bterm getName]]
+    }
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return 1
-    }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads [list flop $inst]
+    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_scan_input [$output getNet]]} {
-          return 1
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[scan_loads [$output getNet]]
         }
       }
     }
   }
-  return 0
+  return $loads
 }
 
-set chains 0
-for {set index 0} {$index < $scan_chains} {incr index} {
-  set bterm [$block findBTerm "$scan_in_ports\[$index\]"]
-  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL" && [reaches_scan_input [$bterm getNet]]} {
-    incr chains
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp $scan_flop_pattern [[$inst getMaster] getName]] && ![regexp $excluded_pattern [$inst getName]]} {
+    dict set scan_flops [$inst getName] 0
   }
 }
-if {$chains == 0} {
+set lengths {}
+set stitched 0
+set broken {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set bterm [$block findBTerm "$scan_in_ports\[$index\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set end {}
+  while {$net ne "NULL"} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      set end "[llength $loads] scan loads on [$net getName]"
+      break
+    }
+    lassign [lindex $loads 0] kind object
+    if {$kind eq "port"} {
+      set end $object
+      break
+    }
+    if {[dict exists $scan_flops [$object getName]]} {
+      dict incr scan_flops [$object getName]
+    }
+    incr length
+    set net [[$object findITerm QN] getNet]
+    if {$length > [dict size $scan_flops]} {
+      set end "a loop"
+      break
+    }
+  }
+  if {$length} {
+    incr stitched
+  }
+  lappend lengths $length
+  if {$end ne "$scan_out_ports\[$index\]"} {
+    lappend broken "chain $index: $length flops, ends at [expr {$end eq {} ? {an open net} : $end}]"
+  }
+}
+if {$stitched == 0} {
   puts "NOTE chains: not stitched yet, no scan input reaches a scan flop"
 } else {
-  judge chains [expr {$chains == $scan_chains}] "$chains chains from the scan inputs, $scan_chains planned"
+  judge chains [expr {[llength $broken] == 0}] [expr {[llength $broken] ? [join $broken "; "] \
+    : "$scan_chains chains from scan_in to scan_out"}]
+  set off [dict size [dict filter $scan_flops value 0]]
+  set twice [dict size [dict filter $scan_flops script {name count} {expr {$count > 1}}]]
+  judge chain_flops [expr {$off == 0 && $twice == 0}] \
+    "[dict size $scan_flops] scan flops, $off on no chain, $twice on more than one"
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  judge chain_lengths [expr {$longest - $shortest <= 1}] "$shortest to $longest flops a chain, at most one apart"
 }
 
 if {$failures} {
