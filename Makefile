@@ -206,7 +206,7 @@ $(OUT)/10_detail_route.spef: $(OUT)/hash/10_extract
 	EXTRACT_DB=$(OUT)/10_detail_route.odb EXTRACT_SPEF=$@ $(OPENROAD) -no_init -threads $(THREADS) -exit flow/extract.tcl \
 	  2>&1 | tee $(OUT)/logs/10_extract.log
 
-ECO_INPUTS := flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/finish.tcl $(POST_PLACE)
+ECO_INPUTS := flow/eco.tcl flow/eco1_common.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/finish.tcl $(POST_PLACE)
 $(OUT)/hash/10_eco: $(OUT)/10_detail_route.odb $(OUT)/10_detail_route.spef $(ECO_INPUTS) \
                     $(call level_inputs,$(ECO_INPUTS) $(STAGE_SETTINGS)) \
                     FORCE

@@ -951,6 +951,12 @@ four rounds, a leaf whose port registers arrive early gets a buffer between it a
 whose port registers arrive late is moved once to an earlier net within 60 um, where there is one.
 The sign-off limit is 5% of the period or 30 ps, whichever is larger.
 
+The tree builder can hang a register straight on an upper tree net, far from that net's driver.
+The ECO stage measures every register clock pin on the extracted wires of detailed routing, and a
+pin with more than 50 ps of slew at SS (sign-off allows 60 ps at TT) moves to the nearest leaf net
+behind the same clock gate, or behind no gate. The move comes ahead of the stage's timing and
+hold repair, which then times the register on its new leaf.
+
 The clock plan holds the register tree to the targets below at SS after routing, checked by
 scripts/check_clock_tree.tcl. They keep hold repair, which grows with skew, and the port budgets,
 which count from the mean arrival, within reach.
@@ -1464,7 +1470,8 @@ no repair. Each stage therefore takes the 95th percentile at FF, rounded up, as 
 the clock-tree stage and 9 ps at global route. The endpoints that the estimate overstates by more
 are left to the next stage, which sees better wires, and the last of them to the ECO stage, which
 repairs on the extracted wires. The ECO stage keeps 6 ps, because the top's flat timing reads hold
-inside a block 4 to 6 ps worse than the block alone.
+inside a block 4 to 6 ps worse than the block alone. It repairs whenever the worst hold slack at a
+corner lies below that margin, not only below zero.
 
 Load bandwidth
 --------------
@@ -1858,7 +1865,7 @@ gcell 89%. The busier lane, at x = 111 um, uses 49.7% of its vertical tracks.
 Clock
 -----
 
-The clock is one tree, built by the clock-tree stage of the grades with four additions for the
+The clock is one tree, built by the clock-tree stage of the grades with three additions for the
 derivative:
 
 #. The SRAM clock gates of the RTL leave the clock net while the tree is built, as the macro
@@ -1880,10 +1887,6 @@ derivative:
    more than 15 um away. Each connection tried is measured, and each pin ends on its best one.
    A pin left early of the window is delayed by the ECO stage on the routed database, as at the
    grades.
-#. After the ECO stage on the routed database, a register whose clock pin has more than 50 ps of
-   slew at SS moves to the tree leaf nearest it, and the two nets are routed again. The tree
-   builder had hung one register 123 um from an upper tree net's driver, and that wire gave it
-   72.6 ps at TT against sign-off's 60 ps (run r20).
 
 The targets are those of the clock plan of release 1.0: insertion at most 400 ps and skew at most
 100 ps over the registers, and every SRAM clock pin 60 ps ahead to 10 ps behind the register

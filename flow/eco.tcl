@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/eco1_common.tcl
 source flow/corners.tcl
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
@@ -261,36 +262,8 @@ if {!$misses} {
       }
     }
   }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "10_eco: $changed cells added, resized or moved, [dict size $nets] nets to route again"
-  global_route -end_incremental
-
-  # the router can find an untouched pin beside a new cell without access
-  # (DRT-1231) and stop. That pin's net then loses its wires and the route runs
-  # again.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-      error $message
-    }
-    set net [[$block findITerm $pin] getNet]
-    puts "10_eco: $pin has no access point, [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  puts "10_eco: $changed cells added, resized or moved"
+  route_touched_nets [dict values $nets] 10_eco
   check_placement -verbose
 }
 write_db $out/10_eco.odb

@@ -46,10 +46,42 @@ proc legalize_new_cells {displacement} {
   }
 }
 
+proc read_file {name} {
+  set file [open $name]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+# nets named in a detailed route's violation report
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $file
+  return [dict values $nets]
+}
+
 # the wires of the touched nets go, and the router joins them again. The
 # router can find an untouched pin beside a new cell without access
 # (DRT-1231) and stop; that pin's net then loses its wires and the route runs
-# again.
+# again. Violations that the route leaves, such as shorts between a rerouted
+# clock net and wires it did not rip up (run r23), take every net they name
+# through another global and detailed route.
 proc route_touched_nets {nets stage} {
   set block [ord::get_db_block]
   foreach net $nets {
@@ -66,16 +98,32 @@ proc route_touched_nets {nets stage} {
       detailed_route -output_drc $::reports/${stage}_drc.rpt -droute_end_iter $::route_end_iteration -verbose 1
     } message]
     set output [utl::teeStringEnd]
-    if {!$failed} {
+    if {$failed} {
+      if {$attempt >= $::eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+        error $message
+      }
+      set net [[$block findITerm $pin] getNet]
+      puts "$stage: $pin has no access point, [$net getName] is routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      continue
+    }
+    set violations [regexp -all -line {^violation type:} [read_file $::reports/${stage}_drc.rpt]]
+    if {!$violations} {
       break
     }
-    if {$attempt >= $::eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-      error $message
+    set violated [violation_nets $::reports/${stage}_drc.rpt]
+    if {$attempt >= $::eco_route_attempts || ![llength $violated]} {
+      error "$stage: $violations violations on [llength $violated] nets after $attempt routes"
     }
-    set net [[$block findITerm $pin] getNet]
-    puts "$stage: $pin has no access point, [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    puts "$stage: violations on [llength $violated] nets, which are routed again"
+    global_route -start_incremental
+    foreach net $violated {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
+    global_route -end_incremental
   }
 }
