@@ -5,10 +5,15 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_route_attempts 4
 
-# a register clock pin slower than this at SS moves to the nearest leaf net of
-# its branch, below sign-off's 60 ps at TT. The tree builder hung one register
-# of the derivative 120 um from an upper tree net, 79.6 ps at SS (run r20).
+# a register clock pin slower than this at SS, below sign-off's 60 ps at TT,
+# or further than the window from the register mean at SS moves to a leaf
+# net of its branch within the distance. The tree builder hung one register of
+# the derivative 120 um from an upper tree net, 79.6 ps at SS (run r20), and
+# one register of the 1 GHz grade on an SRAM feed's leaf, 73 ps ahead of the
+# mean (run r24), where the clock plan allows 100 ps of skew in all.
 set eco_clock_slew_limit 50.0
+set eco_register_window 50.0
+set eco_clock_move_distance 60.0
 set eco_clock_leaf_pattern {^clkbuf_leaf_}
 set eco_register_pattern {^(DFF|SDF)}
 
@@ -31,3 +36,11 @@ set eco_sram_window {-60.0 10.0}
 set eco_sram_guard 5.0
 set eco_sram_buffer BUFx12_ASAP7_75t_L
 set eco_sram_buffer_delay {SS 22.0 FF 13.0}
+
+# a late SRAM clock pin's feed moves to a tree net within this distance. The
+# arrival at a new tap is predicted from its nearest pin's and the wire to it,
+# at about the clock-tree stage's fitted stub delay per um, and a choice costs
+# this many ps per um of that wire.
+set eco_sram_rehang_distance 40.0
+set eco_clock_wire_delay {SS 0.9 FF 0.6}
+set eco_clock_wire_weight 0.3
