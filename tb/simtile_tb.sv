@@ -990,42 +990,84 @@ module simtile_tb;
     $display("%0d LSE records matched their stated payloads", stated_checks);
   endtask
 
-  // host-written nan maxima of both signs and several payloads, in the row state and the column partials
+  // host-written nan maxima of both signs and several payloads, in the row state and the column
+  // partials, then a second slice whose maxima sit at exponent field 0xDF next to infinite and nan sums
   task automatic run_state_nan();
     logic [31:0] maxima [6];
     logic [31:0] sums [3];
+    logic [31:0] far_maxima [4];
+    logic [31:0] far_sums [5];
     logic [63:0] rows [$];
     logic [63:0] columns [$];
-    int row_block;
-    int col_block;
-    int tag;
-    arm_watchdog(SLICE_CYCLES + 20000);
+    int row_block [2];
+    int col_block [2];
+    int tags [2];
+    arm_watchdog(2 * SLICE_CYCLES + 20000);
     maxima = '{32'hFFC00001, 32'h7F800001, 32'hFFFFFFFF, 32'h7FC00001, 32'hFFC00000, 32'h7FFFFFFF};
     sums = '{32'h3F800000, 32'h40000000, 32'h42C80000};
-    row_block = stimulus.pick(0, 7);
-    col_block = stimulus.pick(0, 3);
+    far_maxima = '{32'hEFC00000, 32'h6FC00000, 32'hEF800001, 32'hC0400000};
+    far_sums = '{32'h3F800000, 32'h7F800000, 32'hFF800000, 32'h7F800004, 32'hFF800004};
+    row_block[0] = stimulus.pick(0, 7);
+    col_block[0] = stimulus.pick(0, 3);
+    row_block[1] = (row_block[0] + stimulus.pick(1, 7)) % 8;
+    col_block[1] = (col_block[0] + stimulus.pick(1, 3)) % 4;
     start_up();
     stimulus.send_config(fp32_of(1.4426950408889634 / 0.2));
-    stimulus.fill_history(row_block * 32, 32, 131);
-    stimulus.send_history(row_block * 32, 32);
-    for (int n = 0; n < 32; n++) begin
-      rows.push_back({maxima[n % 6], sums[n % 3]});
-      columns.push_back({maxima[(n + 3) % 6], sums[(n + 1) % 3]});
+
+    // the state of both slices goes first, because initialization waits for compute to be idle
+    for (int k = 0; k < 2; k++) begin
+      stimulus.fill_history(row_block[k] * 32, 32, 131);
+      stimulus.send_history(row_block[k] * 32, 32);
+      rows.delete();
+      columns.delete();
+      for (int n = 0; n < 32; n++) begin
+        if (k == 0) begin
+          rows.push_back({maxima[n % 6], sums[n % 3]});
+          columns.push_back({maxima[(n + 3) % 6], sums[(n + 1) % 3]});
+        end else begin
+          rows.push_back({far_maxima[n % 4], far_sums[n % 5]});
+          columns.push_back({far_maxima[(n + 2) % 4], far_sums[(n + 3) % 5]});
+        end
+      end
+      stimulus.send_state(MEM_ROW_STATE, row_block[k] * 32, rows);
+      stimulus.send_state(MEM_COL_PARTIAL, col_block[k] * 32, columns);
     end
-    stimulus.send_state(MEM_ROW_STATE, row_block * 32, rows);
-    stimulus.send_state(MEM_COL_PARTIAL, col_block * 32, columns);
-    stimulus.fill_operands(PROFILE_NORMAL);
-    stimulus.send_operands();
-    tag = stimulus.send_descriptor(row_block, col_block, ROW_LAST | COL_LAST);
+    for (int k = 0; k < 2; k++) begin
+      stimulus.fill_operands(PROFILE_NORMAL);
+      stimulus.send_operands();
+      tags[k] = stimulus.send_descriptor(row_block[k], col_block[k], ROW_LAST | COL_LAST);
+    end
 
     // a nan state gives the canonical nan as maximum, and the merge then gives it as sum
     for (int n = 0; n < 32; n++) begin
-      stated_payload[record_key(REC_ROW_LSE, tag, row_block * 32 + n)] = {CANONICAL_NAN, CANONICAL_NAN};
-      stated_payload[record_key(REC_COL_LSE, tag, col_block * 32 + n)] = {CANONICAL_NAN, CANONICAL_NAN};
+      stated_payload[record_key(REC_ROW_LSE, tags[0], row_block[0] * 32 + n)] = {CANONICAL_NAN, CANONICAL_NAN};
+      stated_payload[record_key(REC_COL_LSE, tags[0], col_block[0] * 32 + n)] = {CANONICAL_NAN, CANONICAL_NAN};
+    end
+
+    // a negative maximum at exponent field 0xDF is finite, so the first logit replaces it
+    // 1.5 x 2^96 stays above every logit, which makes each term exp2(y - m') zero and leaves
+    // fp32_mul(s, 1): an infinite sum stays infinite and a nan sum becomes the canonical nan
+    for (int n = 0; n < 32; n++) begin
+      if (n % 4 == 1) begin
+        stated_payload[record_key(REC_ROW_LSE, tags[1], row_block[1] * 32 + n)] = {far_maxima[1], far_sum_after(far_sums[n % 5])};
+      end
+      if ((n + 2) % 4 == 1) begin
+        stated_payload[record_key(REC_COL_LSE, tags[1], col_block[1] * 32 + n)] = {far_maxima[1], far_sum_after(far_sums[(n + 3) % 5])};
+      end
     end
     wait_drained();
-    expect_stated(64);
+    expect_stated(80);
+    if (row_records[tags[1]] != 32 || column_records[tags[1]] != 32) begin
+      fail($sformatf("slice %0d sent %0d row and %0d column records", tags[1], row_records[tags[1]], column_records[tags[1]]));
+    end
   endtask
+
+  function automatic logic [31:0] far_sum_after(logic [31:0] sum);
+    if (sum[30:23] == 8'hFF && sum[22:0] != 23'd0) begin
+      return CANONICAL_NAN;
+    end
+    return sum;
+  endfunction
 
   // subnormal and zero maxima against logits that are all zeros, at a temperature of +0 and then of -0
   task automatic run_state_subnormal();
