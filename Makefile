@@ -206,8 +206,27 @@ $(OUT)/10_detail_route.spef: $(OUT)/hash/10_extract
 	EXTRACT_DB=$(OUT)/10_detail_route.odb EXTRACT_SPEF=$@ $(OPENROAD) -no_init -threads $(THREADS) -exit flow/extract.tcl \
 	  2>&1 | tee $(OUT)/logs/10_extract.log
 
+# clock pins that miss the clock plan on the extracted route move on the tree,
+# and the ECO stage repairs on the extraction of the result
+ECO_CLOCK_INPUTS := flow/eco_clock.tcl flow/eco1_common.tcl flow/settings/eco.tcl flow/settings/route.tcl \
+  flow/settings/finish.tcl $(POST_PLACE)
+$(OUT)/hash/10_eco_clock: $(OUT)/10_detail_route.odb $(OUT)/10_detail_route.spef $(ECO_CLOCK_INPUTS) \
+                          $(call level_inputs,$(ECO_CLOCK_INPUTS) $(STAGE_SETTINGS)) FORCE
+	$(hash_inputs)
+
+$(OUT)/10_eco_clock.odb: $(OUT)/hash/10_eco_clock
+	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/eco_clock.tcl 2>&1 | tee $(OUT)/logs/10_eco_clock.log
+
+$(OUT)/hash/10_eco_clock_extract: $(OUT)/10_eco_clock.odb flow/extract.tcl flow/settings/finish.tcl \
+  $(call level_inputs,flow/extract.tcl flow/settings/finish.tcl) FORCE
+	$(hash_inputs)
+
+$(OUT)/10_eco_clock.spef: $(OUT)/hash/10_eco_clock_extract
+	EXTRACT_DB=$(OUT)/10_eco_clock.odb EXTRACT_SPEF=$@ $(OPENROAD) -no_init -threads $(THREADS) -exit flow/extract.tcl \
+	  2>&1 | tee $(OUT)/logs/10_eco_clock_extract.log
+
 ECO_INPUTS := flow/eco.tcl flow/eco1_common.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/finish.tcl $(POST_PLACE)
-$(OUT)/hash/10_eco: $(OUT)/10_detail_route.odb $(OUT)/10_detail_route.spef $(ECO_INPUTS) \
+$(OUT)/hash/10_eco: $(OUT)/10_eco_clock.odb $(OUT)/10_eco_clock.spef $(ECO_INPUTS) \
                     $(call level_inputs,$(ECO_INPUTS) $(STAGE_SETTINGS)) \
                     FORCE
 	$(hash_inputs)
