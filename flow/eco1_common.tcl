@@ -76,12 +76,55 @@ proc violation_nets {report} {
   return [dict values $nets]
 }
 
+# nets whose pins span a violation's box, since their wires can pass
+# through it; rerouted with the nets in the violation, they give the router
+# room to move
+proc nets_across_violations {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline \
+      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read_file $report]] {
+    lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set span {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      if {$span eq {}} {
+        set span [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $span left bottom right top
+        set span [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+          [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+      }
+    }
+    if {$span eq {}} {
+      continue
+    }
+    lassign $span left bottom right top
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {$right >= $x0 && $left <= $x1 && $top >= $y0 && $bottom <= $y1} {
+        dict set nets [$net getName] $net
+        break
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 # the wires of the touched nets go, and the router joins them again. The
 # router can find an untouched pin beside a new cell without access
 # (DRT-1231) and stop; that pin's net then loses its wires and the route runs
 # again. Violations that the route leaves, such as shorts between a rerouted
 # clock net and wires it did not rip up (run r23), take every net they name
-# through another global and detailed route.
+# through another global and detailed route, with every net whose pins span
+# them. Rerouting the named nets alone left the same 31 shorts four times.
 proc route_touched_nets {nets stage} {
   set block [ord::get_db_block]
   foreach net $nets {
@@ -117,7 +160,9 @@ proc route_touched_nets {nets stage} {
     if {$attempt >= $::eco_route_attempts || ![llength $violated]} {
       error "$stage: $violations violations on [llength $violated] nets after $attempt routes"
     }
-    puts "$stage: violations on [llength $violated] nets, which are routed again"
+    set count [llength $violated]
+    set violated [lsort -unique [concat $violated [nets_across_violations $::reports/${stage}_drc.rpt]]]
+    puts "$stage: violations on $count nets, which are routed again with [expr {[llength $violated] - $count}] nets across them"
     global_route -start_incremental
     foreach net $violated {
       if {[$net getWire] ne "NULL"} {
