@@ -90,6 +90,11 @@ puts [exec cat $reports/10_eco_srams.txt]
 
 # a database that misses nothing, within the margins, passes unchanged
 set misses [expr {$sram_fixes + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+
+# routing violations that the clock step left
+if {[file exists $reports/10_eco_clock_drc.rpt]} {
+  incr misses [regexp -all -line {^violation type:} [read_file $reports/10_eco_clock_drc.rpt]]
+}
 foreach corner $corners {
   if {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12 < $eco_hold_margin} {
     incr misses

@@ -21,6 +21,7 @@ foreach corner $corners {
   read_spef -corner $corner $out/10_detail_route.spef
 }
 report_stage 10_eco_clock_before
+file delete -force $reports/10_eco_clock_drc.rpt
 
 # clock pins that the clock plan misses on these wires
 
@@ -278,7 +279,18 @@ if {[llength $sram_rehangs] || [llength $clock_moves]} {
     dict set moved_nets [$old getName] $old
     dict set moved_nets [$net getName] $net
   }
-  route_touched_nets [dict values $moved_nets] 10_eco_clock
+
+  # a reroute of an upper tree net can leave violations against wires it did
+  # not rip up, which further routes of the nets across them did not clear
+  # (run r23: 31 on M6). After two routes they are left to the ECO stage,
+  # whose own route must clear them.
+  set eco_route_attempts 2
+  if {[catch {route_touched_nets [dict values $moved_nets] 10_eco_clock} message]} {
+    if {![string match "10_eco_clock: * violations on * nets after * routes" $message]} {
+      error $message
+    }
+    puts "$message, left to the ECO stage"
+  }
   check_placement -verbose
 } else {
   puts "10_eco_clock: no SRAM feed or register clock pin to move"
