@@ -951,11 +951,15 @@ four rounds, a leaf whose port registers arrive early gets a buffer between it a
 whose port registers arrive late is moved once to an earlier net within 60 um, where there is one.
 The sign-off limit is 5% of the period or 30 ps, whichever is larger.
 
-The tree builder can hang a register straight on an upper tree net, far from that net's driver.
-The ECO stage measures every register clock pin on the extracted wires of detailed routing, and a
-pin with more than 50 ps of slew at SS (sign-off allows 60 ps at TT) moves to the nearest leaf net
-behind the same clock gate, or behind no gate. The move comes ahead of the stage's timing and
-hold repair, which then times the register on its new leaf.
+The tree builder can hang a register straight on an upper tree net, far from that net's driver,
+and the routed clock can leave an SRAM pin behind the window below. A clock step after detailed
+routing measures every clock pin on the extracted wires. A register pin with more than 50 ps of
+slew at SS (sign-off allows 60 ps at TT), or more than 50 ps from the register mean, moves to the
+leaf net of its own branch (behind the same clock gate, or behind none) whose nearest register,
+plus 0.9 ps/um at SS and 0.6 ps/um at FF of wire to it, predicts the arrival nearest the mean.
+A late SRAM pin's feed is hung in the same way on the tree net within 40 um that predicts an
+arrival nearest 30 ps (SS) and 20 ps (FF) ahead of the mean, inside the window. The touched nets
+are routed and extracted again, and the ECO stage repairs timing and hold on that extraction.
 
 The clock plan holds the register tree to the targets below at SS after routing, checked by
 scripts/check_clock_tree.tcl. They keep hold repair, which grows with skew, and the port budgets,
@@ -1469,9 +1473,10 @@ extracted hold slack of run r05 was under 30 ps only on four scan links, so the 
 no repair. Each stage therefore takes the 95th percentile at FF, rounded up, as its margin: 7 ps at
 the clock-tree stage and 9 ps at global route. The endpoints that the estimate overstates by more
 are left to the next stage, which sees better wires, and the last of them to the ECO stage, which
-repairs on the extracted wires. The ECO stage keeps 6 ps, because the top's flat timing reads hold
-inside a block 4 to 6 ps worse than the block alone. It repairs whenever the worst hold slack at a
-corner lies below that margin, not only below zero.
+repairs on the extracted wires. Hold at FF keeps 6 ps on the final extraction, because the top's
+flat timing reads hold inside a block 4 to 6 ps worse than the block alone. The wires of the ECO
+stage's own buffers read up to 2 ps worse there than on the extraction that the stage times, so
+the stage repairs to 8 ps whenever the worst hold slack at a corner lies below 8 ps.
 
 Load bandwidth
 --------------
@@ -1776,7 +1781,7 @@ The layout change is two stages ahead of the grade's own finish stage:
    are routed incrementally. The routed database is then extracted.
 #. flow/eco1_repair.tcl measures the SRAM clock pins on that extraction against the clock plan's
    window and buffers an early pin as the grade's ECO stage does. It then repairs slew,
-   capacitance and hold with the ECO stage's margins (10% and 6 ps), and setup at the 1 GHz grade
+   capacitance and hold with the ECO stage's margins (10% and 8 ps), and setup at the 1 GHz grade
    with threshold swaps and buffers only, so that no start cell changes its footprint. New cells
    are legalized with the start cells locked, and their nets are routed incrementally.
 #. flow/finish.tcl fills, writes the final database and netlist and extracts them, and the GDS
@@ -1830,8 +1835,6 @@ derivative's stages alone, so no stage of a released level is redone:
      - the SRAM clock gates and the clock gates late of the mean, described under clock below
    * - flow/2x2/after/scan_reorder.tcl
      - the clock-tree stage, after the scan order is settled
-   * - flow/2x2/after/settings/eco.tcl
-     - the hold margin of the repair on the routed database
 
 Outline
 -------

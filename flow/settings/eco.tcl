@@ -1,6 +1,9 @@
-# repair on the routed database, with the extracted wires. The hold margin is
-# left for the top, whose flat timing reads hold inside a block a few ps worse.
-set eco_hold_margin 6
+# repair on the routed database, with the extracted wires. The top's flat
+# timing reads hold inside a block 4 to 6 ps worse, so hold at FF must keep
+# 6 ps on the final extraction. The wires of the stage's own buffers read up to
+# 2 ps worse there than the extraction that the repair timed (6 ps repaired,
+# 5.1 ps at sign-off, 1 GHz grade), so the repair keeps 8 ps.
+set eco_hold_margin 8
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_route_attempts 4
