@@ -280,7 +280,7 @@ levels. Two faults were shown, and the plan was changed as rows D1 and D2 state.
        configuration and the build folder, and the grade read by the constraints and the stages
        stays the 850 MHz grade. The shared stage scripts run through flow/2x2/level.tcl, which
        sources the derivative's own files in flow/2x2/after/ after the shared files they amend
-       (the outline, the clock tree's SRAM gates and the ECO hold margin). Those files are inputs
+       (the outline and the clock tree's SRAM gates). Those files are inputs
        of the derivative's stages only.
      - the prerequisites of every stage of the four released levels, printed by ``make -p``
        before and after the change and equal, and scripts/check_stage_hashes.sh at the release
