@@ -2,7 +2,8 @@
 # a grade that does not drop into the site of release 1.0, which check_site.py must fail: in a copy
 # of the grade's abstract, res_ready moves one M4 track (0.048 um) along the east edge and one VSS
 # strap moves 1 um east; in a copy of the grade's configuration, one VDD bump site moves 2 um; in a
-# copy of the clock tree log, the mean insertion at FF is 45 ps shorter. Each must give its FAIL line.
+# copy of the clock tree log, the mean insertion at FF lies 5 ps below the window. Each must give
+# its FAIL line.
 set -uo pipefail
 
 reference_lef=$1
@@ -52,10 +53,12 @@ if not match:
 sys.stdout.write(text[:match.start(2)] + f"{float(match.group(2)) + 2:.3f}" + text[match.end(2):])
 PYTHON
 
-# the mean insertion at FF 45 ps shorter
-awk '
+# the mean insertion at FF 5 ps short of the window below release 1.0's, whatever the grade's own
+released_ff=$(tr ',' '\n' <<< "$released" | sed -n 's/^FF=//p')
+[[ -n $released_ff ]] || fail "no FF figure in $released"
+awk -v mean="$released_ff" -v low="$low" '
   /^FF: [0-9]+ registers, insertion delay / {
-    for (i = 1; i <= NF; i++) if ($(i + 1) == "mean,") $i = sprintf("%.1f", $i - 45)
+    for (i = 1; i <= NF; i++) if ($(i + 1) == "mean,") $i = sprintf("%.1f", mean + low - 5)
   }
   { print }
 ' "$clock_log" > "$work/bad_clock.log"
