@@ -336,6 +336,63 @@ clock tree exists. Hold is on ideal clocks. Area is the standard-cell area witho
      - 0
      - 72,676
      - 10,075
+   * - r23 (850 MHz, see r23_relayout)
+     - cb09667, working tree
+     - 1 x 2
+     - sign-off (extracted, SS; hold worst of SS, TT, FF), SIGNOFF PASS
+     - +39.2
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 55,146
+     - 7,703
+   * - r24 (1 GHz, see r23_relayout)
+     - cb09667, working tree
+     - 1 x 2
+     - sign-off (extracted, SS; hold worst of SS, TT, FF), SIGNOFF PASS
+     - +30.7
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 56,056
+     - 7,786
+   * - r25 (2 x 2, see r23_relayout)
+     - cb09667, working tree
+     - 2 x 2
+     - sign-off (extracted, SS; hold worst of SS, TT, FF), SIGNOFF PASS
+     - +38.0
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 73,025
+     - 10,108
+   * - r26 (eco1 at 850 MHz, see r23_relayout)
+     - cb09667, working tree
+     - 1 x 2
+     - sign-off (extracted, SS; hold worst of SS, TT, FF), SIGNOFF PASS
+     - +39.2
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 55,152
+     - 7,713
+   * - r27 (eco1 at 1 GHz, see r23_relayout)
+     - cb09667, working tree
+     - 1 x 2
+     - sign-off (extracted, SS; hold worst of SS, TT, FF), SIGNOFF PASS
+     - +30.3
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 56,115
+     - 7,800
 
 Cells and area at placement include 5,335 tap and end-cap cells and the buffers that repair added.
 The sign-off row counts placed cells without filler, as the sign-off placement check does.
+Rows r23 to r27 count the standard cells of the final netlist without filler and tap cells, and give
+sign-off's cell area.
