@@ -7,11 +7,49 @@ places 64 times. These notes give what the chip needs to place, connect, clock, 
 power the tile. The ports and their behaviour are specified in the Chuxiong-SimTile interface
 document, and the design in the Chuxiong-SimTile specification.
 
-Each figure names the run that made it. The figures below come from run r07, the release
-candidate. Its flow stages were built at commits 7c1ad4b to b77f92a with the RTL of commit 747bf4c.
-``make signoff`` from a clean checkout of commit 0ffdcf3 rebuilt its hand-off views and gave
-SIGNOFF PASS, with 28 checks passed and six not applicable, and every one of the project's own
-checks passed. Run r07 is signed off.
+The tile is handed off at five levels. Each is built by make into build/<level>/ and signed off
+with its own configuration in signoff/. The sections up to the bank read paths describe the
+850 MHz grade, and the last three sections give what differs at the other levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Built from
+     - Views
+     - Run
+   * - ``simtile``
+     - 850 MHz
+     - the RTL
+     - handoff/
+     - r23
+   * - ``simtile_1ghz``
+     - 1 GHz
+     - the RTL
+     - handoff/1ghz/
+     - r24
+   * - ``simtile_eco1``
+     - 850 MHz
+     - the routed database of ``simtile`` (run r23)
+     - handoff/eco1/
+     - r26
+   * - ``simtile_1ghz_eco1``
+     - 1 GHz
+     - the routed database of ``simtile_1ghz`` (run r24)
+     - handoff/1ghz_eco1/
+     - r27
+   * - ``simtile_2x2``
+     - 850 MHz
+     - the RTL at four dot-product units
+     - handoff/2x2/
+     - r25
+
+Each figure names the run that made it. Runs r23 to r27 were built with the flow scripts of commit
+cb09667, each in an empty build folder of the working tree and not from a clean checkout. ``make
+signoff`` gave SIGNOFF PASS for runs r23, r24 and r25, each with 29 checks passed and five not
+applicable, and for runs r26 and r27, each with 30 checks passed and four not applicable. All
+sixteen of the project's own checks passed at every level.
 
 
 Hand-off views
@@ -21,7 +59,8 @@ Hand-off views
 build/simtile/handoff/. The LEF abstract, the two Liberty views and the two SDC files are also kept
 in handoff/ in the repository, each beginning with a line that says ``make handoff`` generates it.
 ``make handoff-copy`` (scripts/copy_handoff.sh) copies them there, and the sign-off check
-``rebuilt`` compares the kept copies with the views just built.
+``rebuilt`` compares the kept copies with the views just built. The other levels write the same
+views into their own build folders and keep them in their own folders of handoff/.
 
 .. list-table::
    :header-rows: 1
@@ -62,10 +101,10 @@ in handoff/ in the repository, each beginning with a line that says ``make hando
      - yes
      - each mode's SDC as read on the routed database and its parasitics
 
-The SDC files refer input and output delays to the clock pin of one register, the one whose
-arrival is nearest the mean of all registers, so they hold only with the netlist of the same run.
-They need no script of their own. Read with the netlist and parasitics of run r07, simtile_func.sdc
-gives the sign-off slack of that run (setup +43.9 ps at SS, hold +4.4 ps at FF).
+The SDC files refer input and output delays to the clock pin of one register, the one whose arrival
+is nearest the mean of all registers, so they hold only with the netlist of the same run. They need
+no script of their own. Read with the netlist and parasitics of run r23, simtile_func.sdc gives the
+sign-off slack of that run (setup +39.2 ps at SS, hold +7.8 ps at FF).
 
 The Liberty views are written from the ``func`` constraints with every driving cell removed,
 because ``write_timing_model`` would otherwise count the link driver's delay into every arc. The
@@ -77,6 +116,9 @@ cell. ``scan_en`` is held low in ``func`` and has no arc.
 Outline and pins
 ================
 
+The outline, the pins and the supply straps are fixed by the floorplan. The figures below were read
+again on the power grid database of run r23.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 50 20
@@ -86,19 +128,19 @@ Outline and pins
      - Source
    * - outline (die)
      - 205.200 x 185.760 um, 38,118 um2
-     - run r07
+     - run r23
    * - core
      - 200.880 x 181.440 um, 2.160 um inside the outline on every side
-     - run r07
+     - run r23
    * - placement grid
      - 0.432 um in x, 2.160 um in y
-     - run r07
+     - run r23
    * - signal pins
      - 153, all on M4, 0.240 x 0.024 um at the outline, 0.288 um apart
-     - run r07
+     - run r23
    * - supply pins
      - 16 ``VDD`` and 16 ``VSS`` straps on M9
-     - run r07
+     - run r23
 
 The outline is a whole number of grid steps (475 by 86), and the grid is where the tile's sites,
 rows and M4 and M5 tracks repeat. The pin centres lie on the tile's M4 tracks at
@@ -106,7 +148,7 @@ y = 0.012 + n x 0.048 um. The pin sides below hold for the orientation R0.
 
 The outline is frozen. It was derived once at RTL freeze, and the floorplan takes the core as a
 fixed setting, so a later run of the flow cannot move the die. Sign-off holds the die to at most
-38,118 um2 and an aspect of at most 1.5:1 (1.105:1 in run r07).
+38,118 um2 and an aspect of at most 1.5:1 (1.105:1).
 
 .. list-table::
    :header-rows: 1
@@ -120,71 +162,62 @@ fixed setting, so a later run of the flow cannot move the die. Sign-off holds th
      - ``ld_valid``, ``ld_first``, ``ld_data[63:0]``, ``ld_ready``, ``clk``, ``rst_n``,
        ``scan_en``, ``scan_in[7:0]`` (78 pins)
      - 103.980 to 81.804 um
-     - run r07
+     - run r23
    * - east
      - ``res_valid``, ``res_first``, ``res_data[63:0]``, ``res_ready``, ``scan_out[7:0]`` (75 pins)
      - 103.548 to 82.236 um
-     - run r07
+     - run r23
 
 Layers
 ------
 
-Signals route on M2 to M7. The signal wire of run r07 is as the sign-off routing check measured it.
+Signals route on M2 to M7. The sign-off routing check measures 371,041 um of signal wire on the
+routed database of run r23.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 12 48 16
+   :widths: 12 16 14 58
 
    * - Layer
      - Direction
      - Pitch (um)
      - Use in the tile
-     - Signal wire, run r07 (um)
    * - M1
      - vertical
      - 0.036
      - cell pins, supply rails
-     - 0
    * - M2
      - horizontal
      - 0.036
      - signals, supply rails
-     - 78,268
    * - M3
      - vertical
      - 0.036
      - signals
-     - 128,362
    * - M4
      - horizontal
      - 0.048
      - signals, tile pins, macro signal and supply pins
-     - 89,038
    * - M5
      - vertical
      - 0.048
      - signals, supply straps of 0.12 um every 5.4 um
-     - 39,484
    * - M6
      - horizontal
      - 0.064
      - signals and the crossbar buses, supply straps of 0.288 um every 5.4 um
-     - 35,285
    * - M7
      - vertical
      - 0.064
      - signals and the crossbar buses, supply straps of 0.544 um every 10.8 um
-     - 3,901
    * - M8
      - horizontal
      - 0.080
      - supply straps of 2 um every 12.5 um for each net
-     - 0
    * - M9
      - vertical
      - 0.080
      - supply straps of 2 um every 12.5 um for each net, the tile's supply pins
-     - 0
 
 Pin order
 ---------
@@ -246,108 +279,63 @@ the external delay and the 35 ps setup uncertainty. Hold is checked against exte
      - 4,000 ps (40% of the period)
      - 5,965 ps
 
-The slack left at the ports below is from the routed database of run r07, timed one corner in each
-session on the hand-off parasitics with the 5% OCV derate, as sign-off times it. ``rst_n`` has a
-maximum delay of one period to the first synchronizer stage and no hold check (see reset).
-``scan_en`` is held by case analysis in both modes, so no path from it is timed.
+The slack left at the ports below is from the routed database of run r23 and its extraction, timed
+in ``func`` one corner in each session with the 5% OCV derate (scripts/report_port_slack.tcl). Every
+port table in these notes is timed in this way, with the flow's constraints. These are the mode's
+SDC as the flow reads it, with ``scan_en`` left unconstrained for the hold repair, and not the
+hand-off SDC, which holds ``scan_en`` low by case analysis. ``rst_n`` has a maximum delay of one
+period to the first synchronizer stage and no hold check (see reset). ``scan_en`` is not tabled.
 
-.. list-table::
+.. list-table:: Port slack in ``func``, run r23
    :header-rows: 1
-   :widths: 28 10 15 15 16 16
+   :widths: 34 16 16 16 16
 
    * - Ports
-     - Mode
      - Setup at SS (ps)
      - Hold at SS (ps)
      - Setup at FF (ps)
      - Hold at FF (ps)
    * - ``ld_valid``, ``ld_first``, ``ld_data``
-     - ``func``
-     - +327.1
-     - +53.1
-     - +465.6
-     - +15.0
+     - +231.8
+     - +120.4
+     - +430.9
+     - +37.6
    * - ``res_ready``
-     - ``func``
-     - +129.1
-     - +46.0
-     - +367.1
-     - +11.4
-   * - ``rst_n``
-     - ``func``
-     - +251.9
-     -
-     - +413.4
-     -
+     - +142.2
+     - +59.4
+     - +376.9
+     - +15.6
+   * - ``rst_n`` (maximum delay)
+     - +245.9
+     - not timed
+     - +409.2
+     - not timed
    * - ``scan_in``
-     - ``func``
-     - +356.1
-     - +32.3
-     - +489.5
-     - +7.9
+     - +310.4
+     - +20.0
+     - +472.6
+     - +14.9
    * - ``ld_ready``
-     - ``func``
-     - +411.4
-     - +164.7
-     - +533.5
-     - +81.7
+     - +347.8
+     - +163.2
+     - +503.1
+     - +85.4
    * - ``res_valid``, ``res_first``, ``res_data``
-     - ``func``
-     - +328.0
-     - +95.3
-     - +474.8
-     - +43.5
+     - +333.5
+     - +104.8
+     - +472.2
+     - +52.2
    * - ``scan_out``
-     - ``func``
-     - +460.6
-     - +112.4
-     - +561.9
-     - +55.8
-   * - ``ld_valid``, ``ld_first``, ``ld_data``
-     - ``shift``
-     - +5,676.3
-     - +63.4
-     - +5,813.7
-     - +23.1
-   * - ``res_ready``
-     - ``shift``
-     - +5,478.3
-     - +56.3
-     - +5,715.2
-     - +19.5
-   * - ``rst_n``
-     - ``shift``
-     - +5,601.2
-     -
-     - +5,761.5
-     -
-   * - ``scan_in``
-     - ``shift``
-     - +5,708.9
-     - +59.5
-     - +5,841.4
-     - +19.3
-   * - ``ld_ready``
-     - ``shift``
-     - +5,710.1
-     - +154.4
-     - +5,833.4
-     - +73.6
-   * - ``res_valid``, ``res_first``, ``res_data``
-     - ``shift``
-     - +5,626.8
-     - +167.2
-     - +5,774.7
-     - +93.4
-   * - ``scan_out``
-     - ``shift``
-     - +5,759.3
-     - +102.1
-     - +5,861.8
-     - +47.8
+     - +436.3
+     - +113.6
+     - +546.7
+     - +55.9
 
 ``res_ready`` is the tightest port for setup, because it feeds the result FIFO's fill count
 directly. Every other port goes straight to or from a register beside its pin.
+
+The ports in ``shift`` are not tabled. Sign-off's worst slack of run r23 in that mode, over every
+path of the tile, is +5,499.7 ps for setup at SS and +7.8 ps for hold at FF.
 
 
 Clock
@@ -357,62 +345,71 @@ Clock
 setup and 8 ps of hold uncertainty in both modes. A BUFx12 beside the pin drives one tree of BUFx12
 buffers to 8,462 flip-flops, 82 clock gates and the 20 macros. A clock gate whose registers the tree
 clocks more than 20 ps ahead of the register mean at both corners gets BUFx12 buffers ahead of its
-clock pin, and in run r07 five gates have 10 such buffers. Each SRAM clock pin hangs on the ungated
-tree behind a buffer of its own, at the point where its clock is predicted to arrive 30 ps ahead of
-the register mean at SS and 20 ps ahead at FF. The figures below count from the ``clk`` pin on the
-routed database of run r07. Those of ``make check-clock-tree`` take the pin driven by
-``BUFx2_ASAP7_75t_R`` as the SDC gives it, and those of the hand-off Liberty views take the pin's
-slew alone.
+clock pin, and in run r23 three gates have four such buffers. Each SRAM clock pin hangs on the
+ungated tree behind a buffer of its own, at the point where its clock is predicted to arrive 30 ps
+ahead of the register mean at SS and 20 ps ahead at FF.
 
-.. list-table::
+The tree is built on the placement estimate, so two stages correct it on the extracted wires of the
+detailed route. The clock step (``10_eco_clock``) moves every register clock pin whose edge is
+slower than 50 ps at SS, or whose clock arrives more than 50 ps from the register mean at SS, to the
+leaf net of its own branch, within 60 um, whose nearest register arrives nearest the mean. It hangs
+the feed of each SRAM clock pin that arrives behind the clock plan's window on the tree net of its
+branch that predicts an arrival inside the window, within 40 um. The nets it touches are routed
+again and extracted. The ECO stage then puts a BUFx12 ahead of each SRAM clock pin that arrives more
+than 55 ps ahead of the register mean, 5 ps inside the window, and repairs setup and hold on that
+extraction. Hold is repaired to a margin of 8 ps, to keep on the final extraction the 6 ps that the
+chip's flat timing may take inside the block (run r23: +7.8 ps at FF). The 1 GHz levels fall short
+of it, as their sections say. In run r23 the clock step moved the
+clock pin of ``u_scale_store.ce_q_reg``, whose edge took 83.7 ps at SS, to another leaf of its
+branch. It left ``u_quadrant_se.read_data[6]_reg`` (50.1 ps) where it was, since that register's
+branch has no other leaf within 60 um. No SRAM clock pin arrived late, and the ECO stage found none
+more than 55 ps ahead of the mean, so no feed was hung again and no buffer was added.
+
+The figures below count from the ``clk`` pin on the routed database of run r23. Those of ``make
+check-clock-tree`` take the pin driven by ``BUFx2_ASAP7_75t_R`` as the SDC gives it, and those of
+the hand-off Liberty views take the pin's slew alone.
+
+.. list-table:: Clock tree of run r23
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 50 25 25
 
    * - Figure
      - SS
      - FF
-     - Source
    * - register insertion delay, least, mean, most
-     - 291.7, 332.4, 363.0 ps
-     - 177.5, 200.6, 220.2 ps
-     - run r07
+     - 303.3, 336.4, 378.2 ps
+     - 186.8, 206.1, 239.0 ps
    * - register skew
-     - 71.3 ps
-     - 42.7 ps
-     - run r07
+     - 74.9 ps
+     - 52.2 ps
    * - port registers (101 behind inputs, 66 before outputs), from the register mean
-     - -19.4 to +14.4 ps
-     - -14.9 to +15.6 ps
-     - run r07
+     - -4.1 to +30.2 ps
+     - -4.9 to +21.9 ps
    * - SRAM clock pins (20), from the register mean
-     - -47.1 to -8.6 ps
-     - -24.9 to -3.7 ps
-     - run r07
+     - -49.7 to -10.7 ps
+     - -27.9 to -4.9 ps
    * - worst clock-pin slew
-     - 48.1 ps
-     - 37.8 ps
-     - run r07
+     - 50.1 ps
+     - 43.5 ps
    * - clock-tree path in the Liberty view, earliest and latest sink (rise)
-     - 277.0, 366.7 ps
-     - 171.2, 222.3 ps
-     - run r07
+     - 279.3, 378.3 ps
+     - 174.1, 239.6 ps
    * - ``clk`` pin capacitance in the Liberty view
      - 1.33 fF
      - 1.56 fF
-     - run r07
 
 A negative offset means that the pin is clocked ahead of the mean. The SRAM clock pins must arrive
-between 60 ps ahead of and 10 ps behind the register mean. In run r07 every one of them is inside
+between 60 ps ahead of and 10 ps behind the register mean. In run r23 every one of them is inside
 that window at both corners, and ``make check-clock-tree`` passes.
 
 The tiles exchange no signals with one another, so the chip's tree balances each tile only against
 its own link partners, the embedding fabric on the west and the backward buffer on the east. The
-port budgets hold when a partner's registers are clocked at the tile's register mean, which is
-332.4 ps after the edge at the ``clk`` pin at SS and 200.6 ps at FF (run r07). The chip's tree must
+port budgets hold when a partner's registers are clocked at the tile's register mean, which is 336.4
+ps after the edge at the ``clk`` pin at SS and 206.1 ps at FF (run r23). The chip's tree must
 therefore reach the tile's ``clk`` pin earlier than the partners' registers by that much at both
 corners. A partner that launches into the tile later than the mean, or captures from it earlier,
 uses up part of the external delay. One that launches earlier, or captures later, uses up the hold
-margin at the pins, which is the hold slack above. The tile's delay falls to 0.60 of its SS figure
+margin at the pins, which is the hold slack above. The tile's delay falls to 0.61 of its SS figure
 at FF, and a chip tree of other cells may scale differently, so the balance must be checked at both
 corners.
 
@@ -474,7 +471,7 @@ delivers the complement of what was shifted in.
    * - Chain
      - Input
      - Output
-     - Flip-flops, run r07
+     - Flip-flops, run r23
      - ``scan_out`` inverted
    * - 0
      - ``scan_in[0]``
@@ -518,9 +515,9 @@ delivers the complement of what was shifted in.
      - no
 
 The chains shift at 100 MHz with ``scan_en`` high, which also opens every clock gate. The tester
-drives and samples every port within 40% of the shift period. A capture cycle is a functional
-cycle with ``scan_en`` low. ``make scan-shift`` shifted a pseudo-random sequence through all eight
-chains of the final netlist of run r07 (1,122 shifts) and matched every ``scan_out``.
+drives and samples every port within 40% of the shift period. A capture cycle is a functional cycle
+with ``scan_en`` low. ``make scan-shift`` shifted a pseudo-random sequence through all eight chains
+of the final netlist of run r23 (1,122 shifts) and matched every ``scan_out``.
 
 ``scan_en`` is constant in both modes, so no path from it is timed. The flow repairs hold on the
 shift paths that it selects, but times nothing from ``scan_en`` itself. It must therefore change
@@ -541,7 +538,7 @@ y = 2.151 um to 183.609 um.
    :header-rows: 1
 
    * - Net
-     - M9 straps, run r07
+     - M9 straps, run r23
      - Left edges
    * - ``VDD``
      - 16, 2 um wide
@@ -552,8 +549,8 @@ y = 2.151 um to 183.609 um.
 
 The static drop analysis fed each rail only at bump sites on a 50 um pitch, 16 for ``VDD`` and 12
 for ``VSS``. Each bump was modelled as five feed points 3.5 um apart along 14 um of one M9 strap,
-under a pad of 16 um. signoff/simtile.toml lists every point. The chip's bumps must stand over the
-same sites, in tile coordinates, or the drop must be analysed again.
+under a pad of 16 um. The sign-off configuration of each level lists every point. The chip's bumps
+must stand over the same sites, in tile coordinates, or the drop must be analysed again.
 
 .. list-table::
    :header-rows: 1
@@ -582,41 +579,41 @@ sites. Any drop in the chip's bumps and package adds to the figures below.
    * - static drop on ``VDD``
      - 1.35% (9.42 mV)
      - column partials macro (194.66, 55.06 um)
-     - run r07, signoff ir
+     - run r23, signoff ir
    * - static drop on ``VSS``
-     - 1.81% (12.7 mV)
+     - 1.81% (12.69 mV)
      - row state macro (194.66, 22.94 um)
-     - run r07, signoff ir
+     - run r23, signoff ir
 
 Power is from the workload run of the testbench on the final netlist, in ``func`` at 1.176 ns and
-TT, with the activity of every pin (signoff power, run r07). It does not count glitches.
+TT, with the activity of every pin (signoff power, run r23). It does not count glitches.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power at TT, run r07
+     - Power at TT, run r23
    * - clock network
-     - 3.99 mW
+     - 3.92 mW
    * - flip-flops
-     - 5.33 mW
+     - 5.32 mW
    * - combinational cells
-     - 4.65 mW
+     - 4.61 mW
    * - macros, by the fakeram Liberty (estimate)
      - 48.41 mW
    * - macros, by the specification's figures (estimate)
      - 28.60 mW
    * - sign-off's total, both macro parts added
-     - 90.98 mW
+     - 90.86 mW
    * - 64 tiles, sign-off's total
      - 5.82 W
 
 Sign-off's power check adds the specification's figures for the macros (``power.macro_mw``: 1.5 mW
-for each of the 18 macros of 256x64 or 256x128 and 0.8 mW for each of the two of 128x64, 28.6 mW in
+for each of the 18 macros of 256x64 or 256x128 and 0.8 mW for each of the two of 128x64, 28.60 mW in
 all) to the 48.41 mW that the fakeram Liberty gives the same 20 macros (the sum of their rows in
-sign-off's instance power list). Both parts estimate the same macros, so the total of 90.98 mW
-counts them twice. The standard cells draw 13.97 mW (clock network, flip-flops and combinational
-cells). The tile's power on one basis at a time, run r07 at TT and 1.176 ns:
+sign-off's instance power list). Both parts estimate the same macros, so the total of 90.86 mW
+counts them twice. The standard cells draw 13.85 mW (clock network, flip-flops and combinational
+cells). The tile's power on one basis at a time, run r23 at TT and 1.176 ns:
 
 .. list-table::
    :header-rows: 1
@@ -627,11 +624,11 @@ cells). The tile's power on one basis at a time, run r07 at TT and 1.176 ns:
      - 64 tiles
    * - fakeram Liberty (internal and leakage power of its tables, with the workload's activity)
      - 48.41 mW
-     - 62.38 mW
-     - 3.99 W
+     - 62.26 mW
+     - 3.98 W
    * - the specification's figures (a fixed figure per macro, independent of activity)
      - 28.60 mW
-     - 42.57 mW
+     - 42.45 mW
      - 2.72 W
 
 The static drop above comes from sign-off's IR analysis, which takes the same power and so counts
@@ -642,9 +639,9 @@ drop on one basis alone has not been computed.
 Keep-outs, halos and routing blockages
 ======================================
 
-The abstract of run r07 obstructs M1 to M9 from x = 0 to 205.200 um and from y = 0.796 to
-184.199 um, the extent of the tile's own shapes. The chip routes nothing across the tile. It reaches
-the signal pins on M4 from outside the west and east edges, and the supplies only at the M9 straps.
+The abstract of run r23 obstructs M1 to M9 from x = 0 to 205.200 um and from y = 0.445 to 184.163
+um, the extent of the tile's own shapes. The chip routes nothing across the tile. It reaches the
+signal pins on M4 from outside the west and east edges, and the supplies only at the M9 straps.
 
 The core stands 2.160 um inside the outline on every side and holds every cell, so the tile asks for
 no halo of its own beyond the chip's usual spacing to a hard block. Inside the tile, the 20 macros
@@ -665,8 +662,8 @@ estimate:
   read paths below,
 - the SRAM clock window, which was set to meet the macros' hold requirement of 50 ps, the same at
   every corner in the typical views,
-- the power of the 20 macros, 48.41 mW by their Liberty or 28.60 mW by the specification's
-  figures at TT (see power: sign-off's 91.0 mW adds both),
+- the power of the 20 macros, 48.41 mW by their Liberty or 28.60 mW by the specification's figures
+  at TT in run r23 (see power, where sign-off's total adds both),
 - the static drop, which follows from that power and counts both parts.
 
 The fakeram macros have no layout in the kit, so the GDS holds them as empty cells. The chip's DRC
@@ -676,7 +673,7 @@ and LVS see only their abstracts.
 Bank read paths
 ===============
 
-``make bank-paths`` writes build/simtile/reports/bank_paths.txt from the routed database and its
+``make bank-paths`` writes build/<level>/reports/bank_paths.txt from the routed database and its
 parasitics. It has a row for each of the sixteen operand banks, with the routed length and worst
 setup slack, over SS and FF, of each register stage of the read path. The stages are:
 
@@ -686,49 +683,58 @@ setup slack, over SS and FF, of each register stage of the read path. The stages
 4. the quadrant's read register to the operand register at the array.
 
 The read length is the longest route from a data-out pin of the bank to its first register. Lengths
-count the routed wire of every net on the way, branches to other loads included. The table of run
-r07 shows all sixteen banks at four cycles, against the limit of five, with positive slack at every
-stage. Stages 2 and 3 rest on the typical-only SRAM models.
+count the routed wire of every net on the way, branches to other loads included. Each stage cell
+gives the worst setup slack and then the routed length. The tables of every level are made by
+scripts/bank_table.py from that report, and stages 2 and 3 rest on the typical-only SRAM models. The
+table of run r23 shows all sixteen banks at four cycles, against the limit of five, with positive
+slack at every stage.
 
-.. csv-table:: Bank read paths, run r07 (slack in ps, length in um)
+.. csv-table:: Bank read paths, run r23 (slack in ps, length in um)
    :header: "Bank", "Quadrant", "Stages", "Read length", "Stage 1", "Stage 2", "Stage 3", "Stage 4", "Worst slack"
 
-   0, nw, 4, 67.7, +664.4 / 165.9, +766.3 / 101.7, +706.4 / 60.5, +863.9 / 61.3, +664.4
-   1, nw, 4, 64.7, +656.8 / 158.6, +769.1 / 101.7, +702.9 / 57.6, +863.9 / 61.3, +656.8
-   2, nw, 4, 19.4, +661.4 / 342.8, +819.7 / 54.0, +821.5 / 15.1, +863.9 / 61.3, +661.4
-   3, nw, 4, 22.4, +664.4 / 165.9, +826.4 / 54.0, +841.6 / 18.2, +863.9 / 61.3, +664.4
-   4, ne, 4, 40.7, +695.1 / 170.3, +829.4 / 24.4, +792.0 / 39.6, +924.7 / 34.4, +695.1
-   5, ne, 4, 42.5, +693.9 / 154.3, +830.3 / 24.4, +790.2 / 42.5, +924.7 / 34.4, +693.9
-   6, ne, 4, 82.5, +695.1 / 170.3, +812.9 / 108.3, +784.7 / 82.5, +924.7 / 34.4, +695.1
-   7, ne, 4, 85.9, +695.1 / 170.3, +809.9 / 108.3, +788.8 / 85.9, +924.7 / 34.4, +695.1
-   8, sw, 4, 176.7, +580.6 / 204.2, +810.1 / 56.8, +629.0 / 167.5, +805.8 / 91.2, +580.6
-   9, sw, 4, 174.7, +588.1 / 201.5, +809.3 / 56.8, +629.3 / 165.7, +805.8 / 91.2, +588.1
-   10, sw, 4, 124.0, +618.2 / 181.2, +809.3 / 20.0, +713.1 / 112.1, +805.8 / 91.2, +618.2
-   11, sw, 4, 126.3, +615.3 / 181.3, +804.7 / 20.0, +714.9 / 114.8, +805.8 / 91.2, +615.3
-   12, se, 4, 91.0, +647.1 / 176.8, +813.3 / 21.6, +689.0 / 90.1, +797.8 / 74.6, +647.1
-   13, se, 4, 92.2, +646.7 / 177.0, +808.9 / 21.6, +692.8 / 92.2, +797.8 / 74.6, +646.7
-   14, se, 4, 129.5, +609.2 / 337.7, +801.0 / 64.8, +706.5 / 124.7, +797.8 / 74.6, +609.2
-   15, se, 4, 140.5, +600.6 / 348.4, +799.5 / 64.8, +700.0 / 136.7, +797.8 / 74.6, +600.6
+   0, nw, 4, 71.1, +650.1 / 167.9, +821.2 / 61.0, +701.5 / 71.1, +887.6 / 45.3, +650.1
+   1, nw, 4, 69.2, +650.1 / 167.9, +820.0 / 61.0, +702.2 / 69.2, +887.6 / 45.3, +650.1
+   2, nw, 4, 27.7, +650.1 / 167.9, +819.2 / 18.0, +793.5 / 27.7, +887.6 / 45.3, +650.1
+   3, nw, 4, 30.2, +650.1 / 167.9, +800.5 / 47.3, +802.5 / 30.2, +887.6 / 45.3, +650.1
+   4, ne, 4, 37.1, +675.1 / 154.6, +828.6 / 17.8, +768.4 / 33.0, +917.6 / 23.9, +675.1
+   5, ne, 4, 38.2, +679.0 / 137.9, +825.8 / 17.8, +771.5 / 35.9, +917.6 / 23.9, +679.0
+   6, ne, 4, 80.3, +678.1 / 157.3, +742.6 / 139.3, +811.2 / 69.6, +917.6 / 23.9, +678.1
+   7, ne, 4, 98.7, +679.0 / 137.9, +742.7 / 139.3, +810.0 / 80.3, +917.6 / 23.9, +679.0
+   8, sw, 4, 159.7, +686.6 / 98.6, +806.4 / 76.6, +587.8 / 126.1, +842.9 / 66.7, +587.8
+   9, sw, 4, 157.8, +686.6 / 98.6, +805.7 / 76.6, +587.9 / 124.3, +842.9 / 66.7, +587.9
+   10, sw, 4, 108.0, +686.6 / 98.6, +804.1 / 36.7, +685.4 / 82.7, +842.9 / 66.7, +685.4
+   11, sw, 4, 108.8, +686.6 / 98.6, +797.9 / 36.7, +695.5 / 85.7, +842.9 / 66.7, +686.6
+   12, se, 4, 124.4, +711.7 / 72.1, +803.1 / 31.4, +683.4 / 121.2, +802.3 / 133.6, +683.4
+   13, se, 4, 125.5, +711.7 / 72.1, +803.5 / 31.4, +681.3 / 120.0, +802.3 / 133.6, +681.3
+   14, se, 4, 163.0, +711.7 / 72.1, +799.3 / 72.3, +689.4 / 160.9, +802.3 / 133.6, +689.4
+   15, se, 4, 175.3, +711.7 / 72.1, +798.0 / 72.3, +686.1 / 172.2, +802.3 / 133.6, +686.1
 
-Each stage cell gives the worst setup slack and then the routed length. The worst stage of any bank
-is stage 1 of bank 8 (+580.6 ps), and the longest read is that of bank 8 (176.7 um).
+The worst stage of any bank is stage 3 of bank 8 (+587.8 ps), and the longest read is that of bank
+15 (175.3 um).
 
 
 The 1 GHz grade
 ===============
 
-Release 1.1 adds a second speed grade of the same RTL, ``simtile_1ghz``, at a functional period of
-1.000 ns. It is built with ``make gds GRADE=simtile_1ghz`` into build/simtile_1ghz/ and signed off
-with signoff/simtile_1ghz.toml, and its views are kept in handoff/1ghz/ (the same five files as
-handoff/). Its figures come from run r11, signed off in release 1.1.1 (run r09 of release 1.1 left
-one SRAM clock pin outside the clock plan's window; see Clock). Everything in the sections above holds for
-the grade except what this section gives. The outline, the pins (name, layer, position), the M9
-straps and the bump sites are those of release 1.0, and ``make check-site GRADE=simtile_1ghz``
-compares the grade's abstract with handoff/simtile.lef and its bump sites with release 1.0's. The
-grade differs below M9 only: its M8 straps stand at a 6.25 um pitch in place of 12.5 um.
+``simtile_1ghz`` is a second speed grade of the same RTL, at a functional period of 1.000 ns. It is
+built with ``make gds GRADE=simtile_1ghz`` into build/simtile_1ghz/ and signed off with
+signoff/simtile_1ghz.toml, and its views are kept in handoff/1ghz/ (the same five files as
+handoff/). Its figures come from run r24. Everything in the sections above holds for the grade
+except what this section gives. The outline, the pins (name, layer, position), the M9 straps and the
+bump sites are those of the 850 MHz grade. The grade differs below M9 only, where its M8 straps
+stand at a 6.25 um pitch in place of 12.5 um.
 
-The throughput in cycles is unchanged: a slice takes 16,384 cycles at the two built units, 16.4 us at
-1 GHz against 19.3 us at 850 MHz. The shift mode is unchanged (10 ns).
+``make check-site GRADE=simtile_1ghz`` compares the grade's abstract with handoff/simtile.lef and
+its bump sites with those of signoff/simtile.toml, and holds its mean register insertion within 40
+ps shorter and 10 ps longer than the site's reference of 332.4 ps at SS and 200.6 ps at FF. In run
+r24 the die, the pin names and shapes and the bump sites match, and the mean is 319.8 ps at SS and
+193.8 ps at FF, so the check passes.
+
+The throughput in cycles is unchanged. A slice takes 16,384 cycles at the two built units, 16.4 us
+at 1 GHz against 19.3 us at 850 MHz. The shift mode is unchanged (10 ns). Read with the netlist and
+parasitics of run r24, the grade's simtile_func.sdc gives the sign-off slack of that run (setup
++30.7 ps at SS, hold +5.1 ps at FF). Hold at FF thus keeps 0.9 ps less than the 6 ps that the chip's
+flat timing may take inside the block, although the ECO stage repaired it to a margin of 8 ps.
 
 Period and port budgets
 -----------------------
@@ -749,55 +755,53 @@ Period and port budgets
      - 470 ps
      - 495 ps
 
-Port slack in ``func``, worst over each group, from the routed database of run r11 and its extraction, one
-corner a session (scripts/report_port_slack.tcl, with the flow's constraints). The release 1.0
-columns are from the same script on the routed database of run r08, which is that of run r07; they
-differ from the port timing table above by up to 5 ps, because that table was timed with the
-hand-off constraints.
+The port slack below is from the routed database of run r24 and its extraction, timed as the port
+timing table of the 850 MHz grade is, with the flow's constraints.
 
-.. list-table::
+.. list-table:: Port slack in ``func``, run r24
    :header-rows: 1
+   :widths: 34 16 16 16 16
 
    * - Ports
-     - Setup at SS, 1 GHz (850 MHz)
-     - Hold at SS, 1 GHz (850 MHz)
-     - Setup at FF, 1 GHz (850 MHz)
-     - Hold at FF, 1 GHz (850 MHz)
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Setup at FF (ps)
+     - Hold at FF (ps)
    * - ``ld_valid``, ``ld_first``, ``ld_data``
-     - +119.0 (+322.1)
-     - +50.4 (+57.4)
-     - +268.8 (+465.0)
-     - +15.4 (+15.9)
+     - +128.4
+     - +82.6
+     - +288.4
+     - +20.0
    * - ``res_ready``
-     - +56.2 (+124.1)
-     - +59.5 (+50.3)
-     - +226.0 (+366.5)
-     - +19.6 (+12.3)
+     - +48.2
+     - +91.2
+     - +230.1
+     - +37.1
    * - ``rst_n`` (maximum delay)
-     - +112.7 (+247.0)
-     - \-
-     - +251.0 (+412.7)
-     - \-
+     - +86.4
+     - not timed
+     - +244.2
+     - not timed
    * - ``scan_in``
-     - +206.1 (+351.2)
-     - +17.6 (+36.6)
-     - +317.3 (+488.9)
-     - +15.5 (+8.8)
+     - +186.2
+     - +21.8
+     - +320.0
+     - +10.9
    * - ``ld_ready``
-     - +120.3 (+416.3)
-     - +162.6 (+160.5)
-     - +299.6 (+534.1)
-     - +72.6 (+80.8)
+     - +192.1
+     - +158.8
+     - +336.5
+     - +83.3
    * - ``res_valid``, ``res_first``, ``res_data``
-     - +164.3 (+333.0)
-     - +106.9 (+91.1)
-     - +310.0 (+475.5)
-     - +47.3 (+42.6)
+     - +163.2
+     - +114.2
+     - +291.2
+     - +52.6
    * - ``scan_out``
-     - +272.9 (+465.5)
-     - +141.1 (+108.2)
-     - +381.5 (+562.5)
-     - +62.4 (+54.9)
+     - +280.3
+     - +114.3
+     - +376.9
+     - +54.4
 
 ``res_ready`` stays the tightest input. Its path to the result FIFO and the enables of its clock
 gates is the same logic as at 850 MHz, in faster cells. The handshake is unchanged.
@@ -805,71 +809,68 @@ gates is the same logic as at 850 MHz, in faster cells. The handshake is unchang
 Clock
 -----
 
-The grade's tree is built as in release 1.0, and the ECO stage then puts a BUFx12 ahead of each SRAM
-clock pin that the extracted wires place more than 55 ps ahead of the register mean (5 ps inside the
-clock plan's window; flow/settings/eco.tcl). The figures count from the ``clk`` pin on the routed
-database of run r11 (``make check-clock-tree``), against release 1.0's (run r07):
+The grade's tree is built and corrected as the 850 MHz grade's is. No clock gate of run r24 needed
+buffers ahead of its clock pin. In run r24 the clock step moved the clock pin of
+``u_quadrant_sw.bank_ce[1]_reg``, whose edge took 56.6 ps at SS, to another leaf of its branch. It
+also hung again the feeds of banks 4 and 5 (north-east quadrant), whose clocks arrived 22.1 and 21.5
+ps behind the register mean at SS, outside the window. On the routed database they arrive 44.2 and
+44.7 ps ahead of it. The ECO stage found no SRAM clock pin more than 55 ps ahead of the mean and
+added no buffer. The figures count from the ``clk`` pin on the routed database of run r24.
 
-.. list-table::
+.. list-table:: Clock tree of run r24
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 50 25 25
 
    * - Figure
-     - SS, 1 GHz (release 1.0)
-     - FF, 1 GHz (release 1.0)
-     - Source
+     - SS
+     - FF
    * - register insertion delay, least, mean, most
-     - 284.7, 322.5, 367.0 ps (291.7, 332.4, 363.0)
-     - 167.2, 193.6, 222.0 ps (177.5, 200.6, 220.2)
-     - run r11
+     - 278.9, 319.8, 351.2 ps
+     - 169.8, 193.8, 223.2 ps
    * - register skew
-     - 82.3 ps (71.3)
-     - 54.8 ps (42.7)
-     - run r11
+     - 72.4 ps
+     - 53.4 ps
    * - port registers (101 behind inputs, 66 before outputs), from the register mean
-     - -20.0 to +27.0 ps (-19.4 to +14.4)
-     - -9.3 to +22.7 ps (-14.9 to +15.6)
-     - run r11
+     - -3.9 to +21.9 ps
+     - -7.0 to +19.4 ps
    * - SRAM clock pins (20), from the register mean
-     - -41.8 to -6.9 ps (-47.1 to -8.6)
-     - -23.5 to +0.6 ps (-24.9 to -3.7)
-     - run r11
+     - -46.0 to -7.4 ps
+     - -21.8 to +1.6 ps
    * - worst clock-pin slew
-     - 54.3 ps (48.1)
-     - 44.2 ps (37.8)
-     - run r11
+     - 44.4 ps
+     - 33.3 ps
+   * - clock-tree path in the Liberty view, earliest and latest sink (rise)
+     - 265.9, 353.5 ps
+     - 164.2, 223.6 ps
+   * - ``clk`` pin capacitance in the Liberty view
+     - 1.40 fF
+     - 1.63 fF
 
-The mean register insertion is 9.9 ps shorter than release 1.0's at SS and 7.0 ps shorter at FF,
-inside the window of 40 ps shorter to 10 ps longer that the link partners' hold at FF allows
-(43.5 ps of margin on ``res_data`` and 11.4 ps on ``res_ready`` in release 1.0). A chip whose
-tree is balanced to release 1.0 therefore takes the grade without balancing its tree again.
-Release 1.0's figures of 332.4 ps at SS and 200.6 ps at FF remain the ones to balance to.
-
-In run r11 the ECO found two SRAM clock pins on the extracted wires of detailed routing more than
-55 ps ahead of the register mean at SS: bank 2 of the north-east quadrant (-59.0 ps at SS, -30.2 ps
-at FF) and bank 0 of the north-west quadrant (-56.0 ps, -29.4 ps). Each got one buffer, and the
-routed database puts them at -37.0 and -34.0 ps at SS and -17.1 and -16.3 ps at FF. Every SRAM
-clock pin now lies inside the clock plan's window of 60 ps ahead to 10 ps behind, and ``make
-check-clock-tree`` passes. In run r09 (release 1.1), without that step, the pin of bank 2 of the
-north-east quadrant arrived 60.7 ps ahead at SS and the check failed.
+Every SRAM clock pin lies inside the clock plan's window of 60 ps ahead to 10 ps behind the register
+mean, and ``make check-clock-tree`` passes. The mean register insertion is 16.6 ps shorter than the
+850 MHz grade's at SS and 12.3 ps shorter at FF (run r23). In a chip whose tree is balanced to the
+850 MHz grade, the registers of the grade are clocked 16.6 ps (SS) and 12.3 ps (FF) ahead of the
+link partners'. That much comes off the hold slack of its outputs, at least +52.6 ps at FF, and off
+the setup slack of its inputs, at least +48.2 ps at SS, so the chip takes the grade without
+balancing its tree again.
 
 Power and drop
 --------------
 
-Power is from the workload run of the testbench on the final netlist of run r11 in ``func`` at
+Power is from the workload run of the testbench on the final netlist of run r24 in ``func`` at
 1.000 ns and TT (signoff power). For the drop, sign-off takes the specification's macro figures
-scaled by 1000/850 (1.77 mW for each 256x64 or 256x128, 0.95 mW for each 128x64, 33.76 mW for the
-20 macros), and adds them to the macros' Liberty power, as at 850 MHz.
+scaled by 1000/850 and rounded up (1.77 mW for each 256x64 or 256x128, 0.95 mW for each 128x64,
+33.76 mW for the 20 macros), and adds them to the macros' Liberty power, as at 850 MHz.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power at TT, run r11 (1 GHz)
-     - Run r07 (850 MHz)
+     - Power at TT, run r24 (1 GHz)
+     - Run r23 (850 MHz)
    * - standard cells
-     - 16.45 mW
-     - 13.97 mW
+     - 16.35 mW
+     - 13.85 mW
    * - macros, by the fakeram Liberty (estimate)
      - 56.48 mW
      - 48.41 mW
@@ -877,83 +878,90 @@ scaled by 1000/850 (1.77 mW for each 256x64 or 256x128, 0.95 mW for each 128x64,
      - 33.76 mW
      - 28.60 mW
    * - tile, macros by the Liberty
-     - 72.93 mW
-     - 62.38 mW
+     - 72.83 mW
+     - 62.26 mW
    * - tile, macros by the specification's figures
-     - 50.21 mW
-     - 42.57 mW
+     - 50.11 mW
+     - 42.45 mW
    * - sign-off's total, both macro parts added
-     - 106.69 mW
-     - 90.98 mW
+     - 106.59 mW
+     - 90.86 mW
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run r11 (1 GHz)
-     - Run r07 (850 MHz)
+     - Run r24 (1 GHz)
+     - Run r23 (850 MHz)
    * - static drop on ``VDD``
-     - 1.24% (8.68 mV)
+     - 1.24% (8.67 mV)
      - 1.35% (9.42 mV)
    * - static drop on ``VSS``
-     - 1.44% (10.1 mV)
-     - 1.81% (12.7 mV)
+     - 1.47% (10.30 mV)
+     - 1.81% (12.69 mV)
 
-The drop is lower than at 850 MHz despite about 17% more power, because the M8 straps of the grade
-stand twice as dense. Like release 1.0's, the figures count both macro parts.
+Like the 850 MHz grade's, the drop counts both macro parts.
 
 Bank read paths
 ---------------
 
-``make bank-paths GRADE=simtile_1ghz`` on the routed database of run r11 shows all sixteen banks
-at four cycles, against the limit of five, with positive slack at every stage at 1.000 ns. The
-worst stage is stage 3 of bank 8 (+433.7 ps), and the longest read that of bank 8 (172.3 um).
+``make bank-paths GRADE=simtile_1ghz`` on the routed database of run r24 shows all sixteen banks at
+four cycles, against the limit of five, with positive slack at every stage at 1.000 ns.
 
-.. csv-table:: Bank read paths of the 1 GHz grade, run r11 (slack in ps, length in um)
+.. csv-table:: Bank read paths, run r24 (slack in ps, length in um)
    :header: "Bank", "Quadrant", "Stages", "Read length", "Stage 1", "Stage 2", "Stage 3", "Stage 4", "Worst slack"
 
-   0, nw, 4, 69.2, +466.0 / 161.0, +591.8 / 101.4, +524.1 / 69.2, +635.4 / 66.9, +466.0
-   1, nw, 4, 67.3, +466.0 / 161.0, +605.4 / 101.4, +519.2 / 67.3, +635.4 / 66.9, +466.0
-   2, nw, 4, 26.1, +466.0 / 161.0, +678.2 / 18.3, +645.8 / 26.1, +635.4 / 66.9, +466.0
-   3, nw, 4, 29.0, +466.0 / 161.0, +679.1 / 18.3, +648.0 / 29.0, +635.4 / 66.9, +466.0
-   4, ne, 4, 41.4, +503.2 / 126.4, +689.4 / 7.2, +570.5 / 40.1, +721.2 / 43.0, +503.2
-   5, ne, 4, 41.2, +503.2 / 126.4, +688.6 / 7.1, +569.3 / 41.2, +721.2 / 43.0, +503.2
-   6, ne, 4, 75.2, +503.2 / 126.4, +602.0 / 78.3, +604.8 / 74.1, +721.2 / 43.0, +503.2
-   7, ne, 4, 84.5, +503.2 / 126.4, +604.8 / 78.3, +607.4 / 84.5, +721.2 / 43.0, +503.2
-   8, sw, 4, 172.3, +477.4 / 133.5, +607.6 / 76.5, +433.7 / 160.9, +628.7 / 79.9, +433.7
-   9, sw, 4, 170.5, +474.3 / 133.4, +614.9 / 76.5, +439.7 / 159.1, +628.7 / 79.9, +439.7
-   10, sw, 4, 118.3, +497.4 / 318.1, +610.2 / 48.4, +510.6 / 112.1, +628.7 / 79.9, +497.4
-   11, sw, 4, 120.9, +486.3 / 134.5, +614.5 / 48.4, +503.8 / 115.2, +628.7 / 79.9, +486.3
-   12, se, 4, 92.3, +546.6 / 78.4, +614.5 / 32.3, +484.1 / 88.9, +636.3 / 85.6, +484.1
-   13, se, 4, 93.7, +546.4 / 303.5, +616.2 / 32.3, +479.8 / 87.2, +636.3 / 85.6, +479.8
-   14, se, 4, 134.9, +535.3 / 119.5, +616.4 / 66.7, +501.6 / 120.3, +636.3 / 85.6, +501.6
-   15, se, 4, 145.8, +531.2 / 123.1, +614.7 / 66.7, +491.4 / 135.3, +636.3 / 85.6, +491.4
+   0, nw, 4, 72.6, +407.5 / 233.3, +669.6 / 60.7, +525.3 / 59.1, +687.6 / 62.0, +407.5
+   1, nw, 4, 69.9, +404.1 / 240.2, +661.6 / 65.7, +521.6 / 56.1, +687.6 / 62.0, +404.1
+   2, nw, 4, 27.1, +399.1 / 240.5, +660.4 / 20.1, +647.3 / 27.1, +687.6 / 62.0, +399.1
+   3, nw, 4, 29.8, +413.9 / 252.2, +664.5 / 50.4, +644.1 / 29.8, +687.6 / 62.0, +413.9
+   4, ne, 4, 39.5, +403.6 / 250.3, +538.6 / 28.2, +619.5 / 35.1, +724.0 / 37.1, +403.6
+   5, ne, 4, 37.6, +401.1 / 252.2, +538.6 / 28.2, +619.0 / 36.5, +724.0 / 37.1, +401.1
+   6, ne, 4, 87.5, +404.8 / 252.6, +541.6 / 105.1, +632.8 / 69.8, +724.0 / 37.1, +404.8
+   7, ne, 4, 82.3, +406.9 / 250.0, +574.9 / 105.1, +605.8 / 80.0, +724.0 / 37.1, +406.9
+   8, sw, 4, 162.3, +473.4 / 192.0, +575.0 / 73.8, +445.5 / 146.0, +647.8 / 72.4, +445.5
+   9, sw, 4, 160.5, +473.4 / 192.0, +592.9 / 73.8, +435.6 / 144.1, +647.8 / 72.4, +435.6
+   10, sw, 4, 107.7, +466.0 / 327.0, +669.2 / 8.9, +547.4 / 86.2, +647.8 / 72.4, +466.0
+   11, sw, 4, 108.9, +473.4 / 192.0, +671.4 / 21.2, +550.8 / 88.6, +647.8 / 72.4, +473.4
+   12, se, 4, 119.0, +509.6 / 163.1, +612.5 / 25.0, +498.4 / 113.9, +632.9 / 146.9, +498.4
+   13, se, 4, 121.2, +509.6 / 163.1, +638.9 / 29.2, +494.1 / 112.7, +632.9 / 146.9, +494.1
+   14, se, 4, 159.3, +509.6 / 163.1, +564.9 / 72.0, +506.1 / 154.1, +632.9 / 146.9, +506.1
+   15, se, 4, 170.8, +509.6 / 163.1, +563.6 / 72.0, +512.5 / 165.8, +632.9 / 146.9, +509.6
 
-Release 1.2: SRAM clock gates
-=============================
+The worst stage of any bank is stage 1 of bank 2 (+399.1 ps), and the longest read is that of bank
+15 (170.8 um).
 
-Release 1.2 hands off the ECO ``eco1`` of each grade: ``simtile_eco1`` at 850 MHz and
-``simtile_1ghz_eco1`` at 1 GHz, with views in handoff/eco1/ and handoff/1ghz_eco1/ (the same five
-files as handoff/). Each is its grade's routed database, as make builds it from the committed files,
-with a clock gate in place of the last buffer ahead of every SRAM clock pin, so that a macro is
-clocked only in cycles in which its ``ce`` is high. The figures come from the release runs r15 (850
-MHz, equal to the development run r13) and r16 (1 GHz), recorded in runs/r13_sram_clock_gates.rst.
-The views of releases 1.0 and 1.1.1 stay in handoff/ and handoff/1ghz/. At 850 MHz the start of r15
-is the released database: its views equal those in handoff/. At 1 GHz the start that r16 built
-differs from run r11's in its detailed route, so its hold at FF and its Liberty differ slightly from
-release 1.1.1's (runs/r13_sram_clock_gates.rst, section Release runs r15 to r17); the pins, the
-outline and the site do not. The figures in brackets below are those of release 1.1.1 as handed off.
+Scan
+----
+
+The grade's chains are those of the 850 MHz grade in length and polarity, and their order is given
+by its own chain report (build/simtile_1ghz/reports/8_cts_scan_chains.txt). ``make scan-shift``
+shifted a pseudo-random sequence through all eight chains of the final netlist of run r24 (1,122
+shifts) and matched every ``scan_out``.
+
+
+The ECO levels
+==============
+
+``simtile_eco1`` and ``simtile_1ghz_eco1`` hand off the ECO ``eco1`` of each grade, with views in
+handoff/eco1/ and handoff/1ghz_eco1/ (the same five files as handoff/). Each is its grade's routed
+database, as make builds it, with a clock gate in place of the last buffer ahead of every SRAM
+clock pin, so that a macro is clocked only in cycles in which its ``ce`` is high. The figures come
+from run r26, made on the routed database of run r23, and run r27, made on that of run r24. The
+figures in brackets below are those of the start.
 
 What does not change
 --------------------
 
-The abstract of each ECO level is byte for byte that of the start it was built on, so the outline, the pins (name,
-layer, position, order), the obstructions, the M9 straps and the bump sites stay as released, and
-``make check-site`` passes at both levels. No cell of the start database moved, which sign-off's
-``frozen`` check confirms against the start. The mean register insertion moved by at most 0.6 ps,
-and the port slack of the flow's constraints (scripts/report_port_slack.tcl, one corner a session)
-by at most 0.1 ps at 850 MHz and 2.9 ps at 1 GHz, so a chip balanced to release 1.0 or 1.1.1
-takes the ECO levels without a change to its tree or its budgets.
+The abstract of each ECO level is byte for byte that of its start, so the outline, the pins (name,
+layer, position, order), the obstructions, the M9 straps and the bump sites are those of its grade,
+and ``make check-site`` passes at both levels. No cell of the start database moved or changed size.
+Sign-off's ``frozen`` check confirms this against the start at both levels, with the 20
+replaced buffers as the only cells of the start that changed. The mean
+register insertion moved by at most 0.6 ps, and the port slack of the flow's constraints
+(scripts/report_port_slack.tcl, one corner a session) by at most 0.7 ps at 850 MHz and 4.6 ps at 1
+GHz, so a chip balanced to the grades takes the ECO levels without a change to its tree or its
+budgets.
 
 .. list-table:: Mean register insertion from the ``clk`` pin (``make check-clock-tree``)
    :header-rows: 1
@@ -961,12 +969,12 @@ takes the ECO levels without a change to its tree or its budgets.
    * - Level
      - SS
      - FF
-   * - ``simtile_eco1``, run r15 (release 1.0, run r07)
-     - 332.6 ps (332.4)
-     - 200.7 ps (200.6)
-   * - ``simtile_1ghz_eco1``, run r16 (release 1.1.1, run r11)
-     - 323.3 ps (322.5)
-     - 194.2 ps (193.6)
+   * - ``simtile_eco1``, run r26 (run r23)
+     - 337.0 ps (336.4)
+     - 206.4 ps (206.1)
+   * - ``simtile_1ghz_eco1``, run r27 (run r24)
+     - 320.1 ps (319.8)
+     - 194.0 ps (193.8)
 
 The func SDC of each ECO level names another register as the reference pin of the port delays,
 because the register whose arrival lies nearest the mean is now a different one. The delays and the
@@ -979,30 +987,36 @@ What changes
    :header-rows: 1
 
    * - Figure
-     - ``simtile_eco1``, r15 (release, r10)
-     - ``simtile_1ghz_eco1``, r16 (release, r11)
+     - ``simtile_eco1``, r26 (r23)
+     - ``simtile_1ghz_eco1``, r27 (r24)
    * - SRAM clock pins from the register mean, SS
-     - -50.1 to -8.7 ps (-47.1 to -8.6)
-     - -43.6 to -5.0 ps (-41.8 to -6.9)
+     - -49.1 to -11.2 ps (-49.7 to -10.7)
+     - -54.1 to -13.4 ps (-46.0 to -7.4)
    * - SRAM clock pins from the register mean, FF
-     - -26.7 to -4.1 ps (-24.9 to -3.7)
-     - -24.0 to +0.8 ps (-23.5 to +0.6)
+     - -27.7 to -5.8 ps (-27.9 to -4.9)
+     - -28.6 to -3.6 ps (-21.8 to +1.6)
    * - setup at SS, worst
-     - +43.8 ps (+43.9)
-     - +24.2 ps (+29.0)
+     - +39.2 ps (+39.2)
+     - +30.3 ps (+30.7)
    * - hold at FF, worst
-     - +6.4 ps (+4.4)
-     - +6.1 ps (+3.7)
+     - +8.0 ps (+7.8)
+     - +3.6 ps (+5.1)
    * - static drop on ``VDD``, ``VSS``
-     - 0.65%, 0.95% (1.35%, 1.81%)
-     - 0.55%, 0.74% (1.24%, 1.44%)
+     - 0.69%, 0.87% (1.35%, 1.81%)
+     - 0.62%, 0.72% (1.24%, 1.47%)
    * - placed cells
-     - 55,292 (55,280)
-     - 56,362 (56,353)
+     - 55,152 (55,146)
+     - 56,115 (56,056)
 
 The gates keep every SRAM clock pin inside the clock plan's window of 60 ps ahead to 10 ps behind
-the register mean. The ECO repaired hold on the extraction of its own routing, so hold at FF now
-keeps the 6 ps that the top's flat timing may take inside the block.
+the register mean. At 1 GHz the repair stage put one buffer ahead of the gate of the amax history,
+whose clock arrived 57.1 ps ahead of the register mean at SS, and on the routed database it arrives
+38.8 ps ahead. The repair stage repaired hold to a margin of 8 ps on the extraction of the gates'
+routing. At 850 MHz hold at FF keeps the 6 ps that the chip's flat timing may take inside the block,
+but at 1 GHz it keeps only +3.6 ps.
+
+Power
+-----
 
 Power at TT on the workload, sign-off's power check:
 
@@ -1010,50 +1024,106 @@ Power at TT on the workload, sign-off's power check:
    :header-rows: 1
 
    * - Part
-     - ``simtile_eco1``, r15 (release, r10)
-     - ``simtile_1ghz_eco1``, r16 (release, r11)
+     - ``simtile_eco1``, r26 (r23)
+     - ``simtile_1ghz_eco1``, r27 (r24)
    * - standard cells
-     - 13.75 mW (13.97)
-     - 16.20 mW (16.45)
+     - 13.63 mW (13.85)
+     - 16.10 mW (16.35)
    * - macros, by the fakeram Liberty (estimate)
      - 9.93 mW (48.41)
-     - 11.22 mW (56.48)
+     - 11.23 mW (56.48)
    * - macros, by the specification's figures (estimate)
      - 28.60 mW (28.60)
      - 33.76 mW (33.76)
    * - tile, macros by the Liberty
-     - 23.68 mW (62.38)
-     - 27.42 mW (72.93)
+     - 23.56 mW (62.26)
+     - 27.33 mW (72.83)
    * - tile, macros by the specification's figures
-     - 42.35 mW (42.57)
-     - 49.96 mW (50.21)
+     - 42.23 mW (42.45)
+     - 49.86 mW (50.11)
    * - sign-off's total, both macro parts added
-     - 52.28 mW (90.98)
-     - 61.18 mW (106.69)
+     - 52.16 mW (90.86)
+     - 61.09 mW (106.59)
 
-Over 64 tiles the ECO saves 2.48 W at 850 MHz and 2.91 W at 1 GHz on sign-off's
-basis. The specification's fixed macro figures do not follow the enables, so on that basis the
-saving is only that of the standard cells. The drop counts both macro parts, as in release 1.1.1.
+Over 64 tiles the ECO saves 2.48 W at 850 MHz and 2.91 W at 1 GHz on sign-off's basis. The
+specification's fixed macro figures do not follow the enables, so on that basis the saving is only
+that of the standard cells. The drop counts both macro parts, as at the grades.
+
+Bank read paths
+---------------
+
+``make bank-paths`` on the routed databases of runs r26 and r27 shows all sixteen banks at four
+cycles, against the limit of five, with positive slack at every stage.
+
+.. csv-table:: Bank read paths, run r26 (slack in ps, length in um)
+   :header: "Bank", "Quadrant", "Stages", "Read length", "Stage 1", "Stage 2", "Stage 3", "Stage 4", "Worst slack"
+
+   0, nw, 4, 71.1, +650.1 / 167.9, +819.1 / 61.0, +701.2 / 71.1, +887.6 / 45.3, +650.1
+   1, nw, 4, 69.2, +650.1 / 167.9, +817.7 / 54.5, +701.6 / 69.2, +887.6 / 45.3, +650.1
+   2, nw, 4, 27.7, +650.1 / 167.9, +817.7 / 18.0, +792.8 / 27.7, +887.6 / 45.3, +650.1
+   3, nw, 4, 30.2, +650.1 / 167.9, +795.4 / 47.9, +801.6 / 30.2, +887.6 / 45.3, +650.1
+   4, ne, 4, 37.1, +675.1 / 154.6, +814.9 / 17.8, +780.9 / 33.0, +917.6 / 23.9, +675.1
+   5, ne, 4, 38.2, +678.5 / 137.9, +819.7 / 17.8, +775.5 / 35.9, +917.6 / 23.9, +678.5
+   6, ne, 4, 80.3, +678.1 / 157.3, +739.3 / 139.3, +812.5 / 69.6, +917.6 / 23.9, +678.1
+   7, ne, 4, 98.7, +678.5 / 137.9, +742.3 / 139.3, +807.4 / 80.3, +917.6 / 23.9, +678.5
+   8, sw, 4, 159.7, +686.5 / 98.6, +804.6 / 76.6, +587.3 / 126.1, +842.9 / 66.7, +587.3
+   9, sw, 4, 157.8, +686.5 / 98.6, +804.8 / 76.6, +586.5 / 124.3, +842.9 / 66.7, +586.5
+   10, sw, 4, 108.0, +686.5 / 98.6, +802.7 / 36.7, +684.6 / 82.7, +842.9 / 66.7, +684.6
+   11, sw, 4, 108.8, +686.5 / 98.6, +796.4 / 36.7, +694.8 / 85.7, +842.9 / 66.7, +686.5
+   12, se, 4, 124.4, +711.7 / 72.1, +801.3 / 31.4, +682.8 / 121.2, +802.3 / 133.6, +682.8
+   13, se, 4, 125.5, +711.7 / 72.1, +802.2 / 31.4, +680.7 / 120.0, +802.3 / 133.6, +680.7
+   14, se, 4, 163.0, +711.7 / 72.1, +797.3 / 72.3, +688.2 / 160.9, +802.3 / 133.6, +688.2
+   15, se, 4, 175.3, +711.7 / 72.1, +794.4 / 72.3, +687.5 / 172.2, +802.3 / 133.6, +687.5
+
+The worst stage of any bank at 850 MHz is stage 3 of bank 9 (+586.5 ps), and the longest read is
+that of bank 15 (175.3 um).
+
+.. csv-table:: Bank read paths, run r27 (slack in ps, length in um)
+   :header: "Bank", "Quadrant", "Stages", "Read length", "Stage 1", "Stage 2", "Stage 3", "Stage 4", "Worst slack"
+
+   0, nw, 4, 72.6, +407.7 / 233.3, +665.2 / 60.7, +528.7 / 59.1, +687.6 / 62.0, +407.7
+   1, nw, 4, 69.9, +404.2 / 240.2, +660.6 / 65.7, +527.2 / 56.1, +687.6 / 62.0, +404.2
+   2, nw, 4, 27.1, +399.2 / 240.5, +660.3 / 20.1, +645.1 / 27.1, +687.6 / 62.0, +399.2
+   3, nw, 4, 29.8, +413.9 / 252.2, +660.9 / 50.4, +645.7 / 29.8, +687.6 / 62.0, +413.9
+   4, ne, 4, 39.5, +403.6 / 250.3, +527.8 / 28.2, +627.9 / 35.1, +724.2 / 37.1, +403.6
+   5, ne, 4, 37.6, +401.2 / 252.2, +528.4 / 28.2, +626.6 / 36.5, +724.2 / 37.1, +401.2
+   6, ne, 4, 87.5, +404.9 / 252.6, +538.7 / 105.1, +632.0 / 69.8, +724.2 / 37.1, +404.9
+   7, ne, 4, 82.3, +407.0 / 250.0, +566.2 / 105.1, +608.5 / 80.0, +724.2 / 37.1, +407.0
+   8, sw, 4, 162.3, +474.6 / 192.0, +568.8 / 73.8, +443.7 / 146.0, +647.8 / 72.4, +443.7
+   9, sw, 4, 160.5, +474.6 / 192.0, +588.9 / 73.8, +431.9 / 144.1, +647.8 / 72.4, +431.9
+   10, sw, 4, 107.7, +466.3 / 327.0, +667.0 / 8.9, +547.7 / 86.2, +647.8 / 72.4, +466.3
+   11, sw, 4, 108.9, +474.6 / 192.0, +667.6 / 22.1, +549.4 / 88.6, +647.8 / 72.4, +474.6
+   12, se, 4, 119.0, +509.7 / 163.1, +615.5 / 25.0, +492.7 / 113.9, +632.7 / 146.9, +492.7
+   13, se, 4, 121.2, +509.7 / 163.1, +639.1 / 29.2, +491.3 / 112.7, +632.7 / 146.9, +491.3
+   14, se, 4, 159.3, +509.7 / 163.1, +565.8 / 72.0, +501.5 / 154.1, +632.7 / 146.9, +501.5
+   15, se, 4, 170.8, +509.7 / 163.1, +564.1 / 72.0, +508.5 / 165.8, +632.7 / 146.9, +508.5
+
+The worst stage of any bank at 1 GHz is stage 1 of bank 2 (+399.2 ps), and the longest read is that
+of bank 15 (170.8 um).
 
 Scan and test
 -------------
 
-The gates take their test enable from ``scan_en``, so every SRAM clock runs in shift, as before.
-The scan chains are those of the grade, and ``make scan-shift`` passes on both ECO levels.
+The gates take their test enable from ``scan_en``, so every SRAM clock runs in shift. The scan
+chains are those of the start. ``make scan-shift`` shifted a pseudo-random sequence through all
+eight chains of the final netlists of runs r26 and r27 (1,122 shifts each) and matched every
+``scan_out``.
 
 
-Release 1.3: the derivative at four units
-=========================================
+The derivative at four units
+============================
 
-Release 1.3 adds ``simtile_2x2``, the tile at four dot-product units (2 x 2), in an outline of its
-own. It scores a 32 by 32 slice in 8,192 cycles, twice the rate of the 1 x 2 tile, with the same
-ports, link protocols, modes, clock and port budgets, and the SRAM clock gates built in. Its views
-are in handoff/2x2/ (the same five files as handoff/). The figures come from the release run r20,
-recorded in runs/r18_derivative_2x2.rst with the development run r18. The
-released levels and their views do not change.
+``simtile_2x2`` is the tile at four dot-product units (2 x 2), in an outline of its own. It scores a
+32 by 32 slice in 8,192 cycles, twice the rate of the 1 x 2 tile, with the same ports, link
+protocols, modes, clock and port budgets, and the SRAM clock gates built in. Its views are kept in
+handoff/2x2/ (the same five files as handoff/), and its figures come from run r25. Read with the
+netlist and parasitics of run r25, its simtile_func.sdc gives the sign-off slack of that run (setup
++38.0 ps at SS, hold +6.1 ps at FF).
 
 Outline and pins
 ----------------
+
+The figures of the derivative were read again on the power grid database of run r25.
 
 .. list-table::
    :header-rows: 1
@@ -1070,99 +1140,165 @@ Outline and pins
    * - pins
      - the same names, layer (M4), pitch and order, mid-height on the west and east edges
      - as in the table under outline and pins
+   * - pin centres (y), west and east
+     - 114.780 to 92.604 um, 114.348 to 93.036 um
+     - 103.980 to 81.804 um, 103.548 to 82.236 um
    * - bump sites
      - 16 for VDD and 12 for VSS on the 50 um lattice, centred on the taller die
      - 16 and 12
 
 The pins stand 10.8 um higher than on the 1 x 2 tile, since they are centred on an edge that is
-21.6 um taller. The derivative does not take the 1 x 2 tile's site: the chip places it in a site
+21.6 um taller. The derivative does not take the 1 x 2 tile's site, and the chip places it in a site
 of its own.
 
 Port timing
 -----------
 
 The port budgets are those of the 850 MHz grade (530 ps in, 470 ps out), and the func SDC refers
-the port delays to the register nearest the mean, as for the released levels. Slack of the flow's
-constraints on run r20's routed database (scripts/report_port_slack.tcl, one corner a session):
+the port delays to the register nearest the mean, as at the other levels. The slack below is from
+the routed database of run r25 and its extraction, timed as the port timing table of the 850 MHz
+grade is, with the flow's constraints.
 
-.. list-table::
+.. list-table:: Port slack in ``func``, run r25
    :header-rows: 1
+   :widths: 34 16 16 16 16
 
    * - Ports
-     - setup SS
-     - hold SS
-     - setup FF
-     - hold FF
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Setup at FF (ps)
+     - Hold at FF (ps)
    * - ``ld_valid``, ``ld_first``, ``ld_data``
-     - +348.4 ps
-     - +49.6 ps
-     - +466.8 ps
-     - +21.8 ps
+     - +328.5
+     - +78.4
+     - +475.9
+     - +13.5
    * - ``res_ready``
-     - +113.0 ps
-     - +43.3 ps
-     - +351.0 ps
-     - +17.5 ps
+     - +101.7
+     - +61.0
+     - +356.3
+     - +16.5
+   * - ``rst_n`` (maximum delay)
+     - +246.9
+     - not timed
+     - +414.2
+     - not timed
+   * - ``scan_in``
+     - +362.2
+     - +36.8
+     - +498.1
+     - +7.7
    * - ``ld_ready``
-     - +353.7 ps
-     - +137.6 ps
-     - +531.2 ps
-     - +57.8 ps
+     - +374.0
+     - +144.0
+     - +510.4
+     - +79.5
    * - ``res_valid``, ``res_first``, ``res_data``
-     - +351.3 ps
-     - +101.4 ps
-     - +487.8 ps
-     - +43.1 ps
+     - +399.2
+     - +104.8
+     - +499.4
+     - +55.8
+   * - ``scan_out``
+     - +412.0
+     - +87.6
+     - +523.9
+     - +44.2
 
 Clock
 -----
 
-.. list-table:: Clock tree on the routed database (``make check-clock-tree``, run r20)
+The derivative's tree is built and corrected as the 850 MHz grade's is, with the SRAM clock gates in
+place of the SRAM clock buffers. In run r25 four clock gates have six buffers ahead of their clock
+pins. The clock step of run r25 found no register clock pin to move and no late SRAM clock pin. The
+ECO stage put one buffer ahead of the clock pin of the amax history and one ahead of that of bank 10
+(south-west quadrant), which both arrived 56.0 ps ahead of the register mean at SS. On the routed
+database they arrive 37.6 and 38.2 ps ahead of it. The figures count from the ``clk`` pin on the
+routed database of run r25.
+
+.. list-table:: Clock tree of run r25
    :header-rows: 1
+   :widths: 50 25 25
 
    * - Figure
      - SS
      - FF
-   * - register insertion, min, mean and max
-     - 298.6, 341.0, 378.6 ps
-     - 180.5, 207.7, 227.1 ps
+   * - register insertion delay, least, mean, most
+     - 296.8, 333.7, 369.9 ps
+     - 180.0, 202.9, 235.9 ps
    * - register skew
-     - 80.0 ps
-     - 46.6 ps
-   * - SRAM clock pins from the register mean
-     - -53.1 to -16.7 ps
-     - -29.0 to -2.4 ps
-   * - port registers from the register mean
-     - -11.7 to +0.9 ps
-     - -8.2 to +4.5 ps
+     - 73.1 ps
+     - 55.9 ps
+   * - port registers (101 behind inputs, 66 before outputs), from the register mean
+     - -14.5 to +14.7 ps
+     - -9.8 to +14.0 ps
+   * - SRAM clock pins (20), from the register mean
+     - -51.2 to -16.2 ps
+     - -26.1 to -4.4 ps
+   * - worst clock-pin slew
+     - 49.0 ps
+     - 38.6 ps
+   * - clock-tree path in the Liberty view, earliest and latest sink (rise)
+     - 273.1, 369.8 ps
+     - 171.0, 236.4 ps
+   * - ``clk`` pin capacitance in the Liberty view
+     - 1.34 fF
+     - 1.57 fF
 
-The mean insertion is 8.4 ps at SS and 7.0 ps at FF above that of the 1 x 2 tile with gated SRAM
-clocks (332.6 and 200.7 ps, run r15). A chip that balances its tree to the 1 x 2 tile must add the
-difference for the derivative.
+Every SRAM clock pin lies inside the clock plan's window, and ``make check-clock-tree`` passes. The
+mean insertion is 2.7 ps at SS and 3.2 ps at FF below that of the 850 MHz grade (336.4 and 206.1 ps,
+run r23). In a chip whose tree is balanced to the 850 MHz grade, the registers of the derivative are
+clocked 2.7 ps (SS) and 3.2 ps (FF) ahead of the link partners'. That much comes off the hold slack
+of its outputs, at least +44.2 ps at FF, and off the setup slack of its inputs, at least +101.7 ps
+at SS, so the chip takes the derivative without balancing its tree again.
 
 Power and drop
 --------------
 
-Sign-off's power at TT on the workload (run r22) is 62.08 mW: clock 4.91 mW, flip-flops 7.78 mW,
-combinational 8.52 mW and macros 40.86 mW. The macro part adds the fakeram Liberty (12.26 mW) and
-the specification's figures (28.60 mW), so the tile draws 33.47 mW with the macros by their Liberty
-and 49.81 mW with the macros by the specification's figures (1 x 2 with gated SRAM clocks, run r15:
-23.68 and 42.35 mW). The static drop at that power is 0.71% on VDD and 1.19% on VSS against the
-limit of 2%. On the first placed database ``make placed-drop`` read 0.49% and 0.65%.
+Sign-off's power at TT on the workload of run r25 is 61.97 mW. Of that, the clock network draws 4.80
+mW, the flip-flops 7.77 mW, the combinational cells 8.53 mW and the macros 40.86 mW. The macro part
+adds the fakeram Liberty (12.26 mW) and the specification's figures (28.60 mW), so the tile draws
+33.37 mW with the macros by their Liberty and 49.71 mW with the macros by the specification's
+figures. The static drop at that power is 0.79% (5.54 mV) on ``VDD`` and 1.27% (8.86 mV) on ``VSS``,
+against the limit of 2%. On the placed database of run r25, ``make placed-drop`` reads 0.49% on
+``VDD`` and 0.64% on ``VSS``.
 
 Bank read paths
 ---------------
 
-``make bank-paths`` finds all sixteen banks at the four-cycle read latency, with the worst stage
-+573.3 ps on bank 7 (north-east quadrant) over SS and FF, against +580.6 ps for the 1 x 2 tile
-(run r20).
+``make bank-paths GRADE=simtile_2x2`` on the routed database of run r25 shows all sixteen banks at
+four cycles, against the limit of five, with positive slack at every stage.
+
+.. csv-table:: Bank read paths, run r25 (slack in ps, length in um)
+   :header: "Bank", "Quadrant", "Stages", "Read length", "Stage 1", "Stage 2", "Stage 3", "Stage 4", "Worst slack"
+
+   0, nw, 4, 85.5, +498.0 / 293.5, +804.3 / 63.6, +771.7 / 82.0, +866.5 / 49.8, +498.0
+   1, nw, 4, 79.0, +564.5 / 246.2, +748.5 / 58.9, +793.7 / 76.2, +866.5 / 49.8, +564.5
+   2, nw, 4, 39.0, +564.6 / 246.3, +852.7 / 18.4, +816.1 / 39.0, +866.5 / 49.8, +564.6
+   3, nw, 4, 38.9, +539.3 / 246.0, +839.6 / 6.7, +818.6 / 36.4, +866.5 / 49.8, +539.3
+   4, ne, 4, 44.1, +548.4 / 245.7, +799.8 / 21.6, +781.9 / 39.8, +856.8 / 49.9, +548.4
+   5, ne, 4, 44.5, +601.1 / 195.9, +844.7 / 48.9, +780.6 / 37.8, +856.8 / 49.9, +601.1
+   6, ne, 4, 84.6, +523.6 / 241.3, +787.1 / 116.8, +789.0 / 77.2, +856.8 / 49.9, +523.6
+   7, ne, 4, 87.7, +513.2 / 244.5, +758.2 / 116.8, +799.0 / 80.9, +856.8 / 49.9, +513.2
+   8, sw, 4, 109.8, +643.0 / 261.6, +775.6 / 69.4, +760.7 / 104.4, +783.4 / 124.9, +643.0
+   9, sw, 4, 96.7, +673.2 / 148.2, +796.6 / 69.4, +760.6 / 94.6, +783.4 / 124.9, +673.2
+   10, sw, 4, 58.5, +673.2 / 148.2, +820.1 / 48.4, +802.2 / 46.7, +783.4 / 124.9, +673.2
+   11, sw, 4, 58.2, +673.2 / 148.2, +805.7 / 29.6, +790.1 / 49.0, +783.4 / 124.9, +673.2
+   12, se, 4, 88.4, +667.8 / 87.5, +789.1 / 35.5, +672.7 / 87.2, +774.9 / 140.4, +667.8
+   13, se, 4, 89.9, +667.8 / 87.5, +797.0 / 35.5, +695.3 / 89.2, +774.9 / 140.4, +667.8
+   14, se, 4, 127.2, +667.8 / 87.5, +777.8 / 72.8, +692.6 / 127.2, +774.9 / 140.4, +667.8
+   15, se, 4, 140.5, +667.8 / 87.5, +780.5 / 72.8, +680.6 / 138.9, +774.9 / 140.4, +667.8
+
+The worst stage of any bank is stage 1 of bank 0 (+498.0 ps), and the longest read is that of bank
+15 (140.5 um).
 
 Scan
 ----
 
-The eight chains of the derivative hold 1,325 flops each (the last 1,326), against 1,122 at 1 x 2,
-and shift at 100 MHz as before. ``make scan-shift`` passes through every chain of the final
-netlist of run r20 in 1,390 shifts.
+The eight chains of the derivative hold 1,325 flip-flops each, the last 1,326, against 1,057 and
+1,058 at 1 x 2, and shift at 100 MHz as before. Chains 0 to 6 have odd length, so their ``scan_out``
+is inverted, and chain 7 is not (build/simtile_2x2/reports/8_cts_scan_chains.txt). ``make
+scan-shift`` shifted a pseudo-random sequence through all eight chains of the final netlist of run
+r25 (1,390 shifts) and matched every ``scan_out``.
 
 What differs from the 1 x 2 tile
 --------------------------------
@@ -1172,5 +1308,3 @@ What differs from the 1 x 2 tile
 - A taller die and a site of its own, pins 10.8 um higher, two more bus lanes down the centre.
 - The SRAM clock gates are in the RTL and built into the one tree, as the ``eco1`` levels have
   them.
-- The hold margin of the routed repair is 8 ps, so hold at FF keeps at least 6 ps on the final
-  extraction for the chip's flat timing.
