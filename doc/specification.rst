@@ -1910,7 +1910,7 @@ with the macros at the specification's figures and the standard cells at TT with
 0.1 on every net but the clock, which on the placed 1 x 2 database gives 15.6 mW of cells against
 the 14.0 mW that sign-off measured on the workload. The placed derivative drew 48.8 mW and dropped
 0.49% on VDD, worst at the row state, and 0.64% on VSS, against the limit of 2%. Sign-off measured
-62.08 mW at TT on the workload, and 0.71% on VDD and 1.19% on VSS (run r22). The parts are given
+61.97 mW at TT on the workload, and 0.79% on VDD and 1.27% on VSS (run r25). The parts are given
 in the integration notes.
 
 
