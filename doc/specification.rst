@@ -1473,9 +1473,9 @@ extracted hold slack of run r05 was under 30 ps only on four scan links, so the 
 no repair. Each stage therefore takes the 95th percentile at FF, rounded up, as its margin: 7 ps at
 the clock-tree stage and 9 ps at global route. The endpoints that the estimate overstates by more
 are left to the next stage, which sees better wires, and the last of them to the ECO stage, which
-repairs on the extracted wires. Hold at FF keeps 6 ps on the final extraction, because the top's
-flat timing reads hold inside a block 4 to 6 ps worse than the block alone. The wires of the ECO
-stage's own buffers read up to 2 ps worse there than on the extraction that the stage times, so
+repairs on the extracted wires. Hold at FF must keep 6 ps on the final extraction, because the
+top's flat timing reads hold inside a block 4 to 6 ps worse than the block alone. The wires of the
+ECO stage's own buffers read up to 2 ps worse there than on the extraction that the stage times, so
 the stage repairs to 8 ps whenever the worst hold slack at a corner lies below 8 ps.
 
 Load bandwidth
